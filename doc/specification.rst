@@ -725,6 +725,15 @@ buffer in the spine at that channel's mouth, and a driver in a channel
 reaches the rest through a buffer at its own mouth. Cells wired only to strip
 pins that face one channel are kept in that channel.
 
+Which logic a channel holds is chosen from the data flow, because logic that
+the placer puts in a channel for room alone adds to its mouth's traffic. The
+three timing lanes each take a channel (W0, W2 and E2), since each is about
+90,000 um2 of cells behind about 140 interface nets. The stream ingress
+takes W1. The other channels hold only their strips' registers and the gates
+that feed nothing but a strip, and every other unit is placed in the spine.
+Global placement holds this by one fence a channel, which is removed before
+legalization so that later buffers may go anywhere.
+
 Clocking
 ~~~~~~~~
 

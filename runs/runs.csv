@@ -8,3 +8,12 @@ c1,2026-12-23,f7fba10,cts,0.03,0.00,0.021,0,,
 p7,2026-12-24,0f1478a,detail_place,-0.07,-0.07,,,,
 c3,2026-12-24,0f1478a,cts,-0.319,-1.78,0.012,,,
 p8,2026-12-24,0f1478a,detail_place,-1.86,-53.15,,,,
+p9a,2026-12-24,c3e2b48+,detail_place,,,,,,
+p9b,2026-12-24,c3e2b48+,global_place,,,,,,
+p9c,2026-12-24,c3e2b48+,global_place,,,,,,
+p9d,2026-12-24,c3e2b48+,detail_place,-5.18,-2789.31,,,,
+p9e,2026-12-24,c3e2b48+,global_place,,,,,,
+p9f,2026-12-24,c3e2b48+,detail_place,-5.20,-1827.41,,,,
+p9g,2026-12-24,c3e2b48+,detail_place,-3.13,-1964.47,,,,
+p9h,2026-12-24,c3e2b48+,cts,-3.62,-2164.2,,5855,,
+p10,2026-12-24,HEAD,spares,-5.797,-312.54,0.033,20419,,1619992

@@ -14,33 +14,36 @@ in IHP SG13G2 at 140 MHz, with twelve single-port SRAMs.
 **Status: not signed off.** The RTL is frozen. The design is placed, its
 clock tree is built and the spares are in, but it is not yet routed, so no
 GDS exists and the full sign-off run has not been made. The strips cut the
-core into regions that a wire can join only through the spine, and global
-routing still overflows at the channel mouths (run record R2). Open items
-are listed below.
+core into regions that a wire can join only through the spine. Placement
+now fences the timing lanes to their own channels and keeps every other unit
+in the spine (run record R3), which cut the nets through the mouths by more
+than half, but the present database (P10) misses setup by 5.8 ns and its
+first global route still overflows. Open items are listed below.
 
 ## Targets and results
 
 Figures name the run that made them. Runs are recorded in `runs/runs.csv`
 with a note for each in `runs/`. P7 and C3 are placement and clock tree at
-0f1478a.
+0f1478a. P10 is the present flow's database after the tree and spares. The
+picture is C3's.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, slow corner (1.08 V, 125 C) | 7.14 ns, setup uncertainty 0.2 ns, 5% OCV | after the tree WNS -0.319 ns, TNS -1.78 ns (placement parasitics) | C3 |
-| hold | met, uncertainty 0.05 ns | after the tree +0.012 ns slow, +0.036 ns fast (placement parasitics) | C3 |
+| core clock, slow corner (1.08 V, 125 C) | 7.14 ns, setup uncertainty 0.2 ns, 5% OCV | after the tree WNS -5.797 ns, TNS -312.5 ns (placement parasitics); C3 had -0.319 ns, TNS -1.78 ns | P10, C3 |
+| hold | met, uncertainty 0.05 ns | after the tree +0.066 ns slow, +0.033 ns fast (placement parasitics) | P10 |
 | register-ring clock | 25 MHz, asynchronous | constrained; early sign-off passes sdc, constrained, exceptions | CI |
 | scan shift | 20 MHz, own mode | nine chains (8 x 1,368 or 1,369 on clk, 51 on ring_clk) shift through in simulation | `make check-scan`, CI |
 | reset | no control output unknown after reset | four-state run passes on the stitched netlist | `make check-reset`, CI |
-| clock tree | one register tree, strips about 1.0 ns ahead at slow | register spread 0.48 ns slow, strips 0.61 to 0.74 ns ahead at slow, 0.41 to 0.47 ns at fast | C3, `make check-clock-tree` |
+| clock tree | one register tree, strips about 1.0 ns ahead at slow | register spread 1.05 ns slow (p1 to p99 0.38 ns), strips 0.89 ns ahead at slow, 0.51 ns at fast | P10, `make check-clock-tree` |
 | port budgets | stream 3.2 ns, report 3.6 ns, ring 16 ns | in the SDC from the mean clock arrival; judged only by a full run | CI |
 | search bound | all reports within 70,000 cycles | 64,679 cycles at 3 lanes | bench `+test=workload` |
 | coverage | 90% of lines and branches | 100% of lines (1,206) and branches (448), three written exclusions | CI |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | CI |
 | size | about 32,000 cells (locked limit 64,000) | 70,914 logic cells at 3 lanes | P4 synthesis |
-| outline | 1.5:1, 56% utilization when routed | core 2,625.12 x 1,750.14 um (4.59 mm2), 57.4% after the tree and spares | C3, `make check-utilization` |
-| spares | every cell within 150 um of a group | 109 groups, farthest cell 148.1 um | C3, `make check-spares` |
-| supply taps | five per rail on TopMetal2 | five per rail, on the straps | C3, `make check-taps` |
-| routing | Metal1 to Metal5 signals, no overflow | first global route leaves 11,627 overflow, and 50 passes do not clear it | R2 |
+| outline | 1.5:1, 56% utilization when routed | core 2,625.12 x 1,750.14 um (4.59 mm2), 56.7% after the tree and spares | P10, `make check-utilization` |
+| spares | every cell within 150 um of a group | 109 groups, farthest cell 146.6 um | P10, `make check-spares` |
+| supply taps | five per rail on TopMetal2 | five per rail, on the straps | P10, `make check-taps` |
+| routing | Metal1 to Metal5 signals, no overflow | first global route leaves 20,419 overflow (P10), 5,855 (p9h), 11,627 (P7) | R3, R2 |
 | static IR drop, power, decap | 1.6% at the workload's power, decap by the bypass rule | not run | - |
 | DRC, LVS, antenna, fill | clean | not run | - |
 
@@ -95,17 +98,18 @@ when the content of their inputs changes.
 
 ## Open items
 
-- Routing. Global routing of C3 does not converge. The overflow lies at
-  the mouths of the channels, which about 850 nets cross each, and over the
-  strips beside them (run record R2, design review L-1). Detailed routing,
-  fill, the GDS and the full sign-off run wait on it, and with them DRC,
-  LVS, antenna, power, IR drop, the decap rule (`make check-decap`), the
-  BIST power beside the workload's (DR-7) and hold with extracted
-  parasitics (DR-11). Three in five nets through a mouth carry logic that
-  the placer put in the channel rather than the strips' own traffic, so the
-  next pass keeps only the strips' near logic in the channels, which needs a
-  larger spine or wider mouths in the floorplan.
-- Timing after the tree is -0.319 ns at slow on placement parasitics.
+- Routing. Global routing does not yet converge. Fencing the lanes to
+  their channels (run record R3) cut the nets through the mouths from
+  3,318 to 1,439, but the cells that strayed into the channels are moved
+  back to the mouths, where they crowd the spine, and P10's first route
+  leaves 20,419 overflow, mostly vertical. Detailed routing, fill, the GDS
+  and the full sign-off run wait on it, and with them DRC, LVS, antenna,
+  power, IR drop, the decap rule (`make check-decap`), the BIST power
+  beside the workload's (DR-7) and hold with extracted parasitics (DR-11).
+- Timing after the tree is -5.797 ns at slow on placement parasitics (P10),
+  against -0.319 ns in C3. Global placement with fences stopped whenever it
+  was timing-driven (RSZ-2008, GPL-0307), and without it the pair-product
+  engine's update logic is scattered.
 - Two users on one preamble are rarely both found. Equal users 64
   hypotheses apart cancel each other's large-hop term, so the metric peaks
   between them (design review R2-1, and the second half of DR-1). The model
