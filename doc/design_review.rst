@@ -186,5 +186,8 @@ Layout findings
      - high
      - A register tree with one tap per region, nets split at the channel
        mouths after placement, and cells wired only to one channel's strip
-       pins kept in that channel.
-     - run records R1 and R2
+       pins kept in that channel. Then the lanes fenced to their own
+       channels and the rest kept in the spine, which more than halved the
+       nets through the mouths. Global routing still overflows and timing
+       regressed, so the finding stays open.
+     - run records R1, R2 and R3
