@@ -137,11 +137,25 @@ Next step
 ---------
 
 The strays should be spread again by the placer, not dropped at the
-mouths, for example by an incremental global placement with the fences
-still in place, and the update logic of the pair-product engine needs
-timing weights that the fenced placement cannot give. A run of the first
-(p11, an incremental pass after the strays are moved) was started at the
-end of this pass and is not recorded here.
+mouths, and the update logic of the pair-product engine needs timing
+weights that the fenced placement cannot give. Two tries at the first, on
+copies of global_place.tcl, did not serve:
+
+- p11 ran an incremental global placement with the fences in place after
+  the strays were moved. It did nothing, and the database came out equal
+  to P10's (1,439 nets split, placed -5.16 ns), so it was stopped in the
+  tree::
+
+     [INFO GPL-0156] Identified all instances as placed. Skipping incremental mode
+
+- p12 unplaced the 2,984 strays instead and then ran the incremental pass,
+  which diverged::
+
+     [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an invalid step length (Inf or NaN).
+
+What is left to try is a placement of the strays by our own script (each
+at the centre of its fan-in and fan-out in the spine) ahead of
+legalization, or fences of a finite density over the channels.
 
 Not run
 -------

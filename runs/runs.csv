@@ -17,3 +17,5 @@ p9f,2026-12-24,c3e2b48+,detail_place,-5.20,-1827.41,,,,
 p9g,2026-12-24,c3e2b48+,detail_place,-3.13,-1964.47,,,,
 p9h,2026-12-24,c3e2b48+,cts,-3.62,-2164.2,,5855,,
 p10,2026-12-24,1ce7d9c,spares,-5.797,-312.54,0.033,20419,,1619992
+p11,2026-12-24,1ce7d9c+,detail_place,-5.16,-275.70,,,,
+p12,2026-12-24,1ce7d9c+,global_place,,,,,,
