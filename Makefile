@@ -25,8 +25,8 @@ FORCE:
 $(FLOW_DIR)/stamps/synth.sum: FORCE
 	@scripts/stamp.sh $@ $(VERILOG_FILES) $(SDC_FILE) flow/config.mk
 
-$(FLOW_DIR)/stamps/detail_place.sum $(FLOW_DIR)/stamps/cts.sum: FORCE
-	@scripts/stamp.sh $@ flow/$(basename $(notdir $@)).tcl flow/regions.tcl flow/load.tcl flow/config.mk $(SDC_FILE) $(FLOW_SDC)
+$(FLOW_DIR)/stamps/global_place.sum $(FLOW_DIR)/stamps/detail_place.sum $(FLOW_DIR)/stamps/cts.sum: FORCE
+	@scripts/stamp.sh $@ flow/$(basename $(notdir $@)).tcl flow/regions.tcl flow/place_fences.tcl flow/split_crossings.tcl flow/load.tcl flow/config.mk $(SDC_FILE) $(FLOW_SDC)
 
 $(FLOW_DIR)/stamps/%.sum: FORCE
 	@scripts/stamp.sh $@ flow/$*.tcl flow/load.tcl flow/config.mk $(SDC_FILE) $(FLOW_SDC)

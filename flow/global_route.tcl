@@ -4,16 +4,35 @@ load_stage spares.odb
 set reports $::env(FLOW_DIR)/reports
 
 # ROUTING RESOURCES
-# Every net between a channel and the spine crosses the channel's mouth, so
-# the mouths set the adjustments. At 0.5 on Metal2 and 0.35 on Metal3 the
-# first route left 22,149 overflow, mostly at the mouths, and at 0.3, 0.2 and
-# 0.1 above it left 11,627.
+# The strips block Metal1 to Metal4, so the first pattern route of every net
+# that crosses one lands in gcells of no capacity (about 37,000 overflow on
+# P13's placement, under 100 of it in the spine), and the overflow passes take
+# those nets round through the spine and out of the channel mouths, where
+# about 1,000 nets leave each middle channel. On P13's tree database, with the
+# clock nets' non-default rules taken off, the route at 0.5 on Metal2, 0.35
+# on Metal3 and 0.15 above still had 3 overflow after 15 passes, and at 0.3,
+# 0.2 and 0.1 it converged in 10 passes (run record R4).
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
+
+# CLOCK NET RULES
+# Where overflow is left after its passes, the router takes the non-default
+# rule off one clock net at a time and runs all its passes again, about 15
+# minutes a net here. The tree's wider spacing is given up, and the clock
+# nets route at the default rule.
+set block [ord::get_db_block]
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "Non-default rules taken off $ndr_nets clock nets"
 
 # GLOBAL ROUTE
 pin_access
@@ -35,7 +54,6 @@ repair_timing -setup -repair_tns 100 -skip_buffer_removal
 # Chains of rebuffer cells that the repair strings on side branches are taken
 # out again, and sizing alone finishes the repair. The list is checked first,
 # since remove_buffers with no instances strips every buffer.
-set block [ord::get_db_block]
 set chained {}
 foreach inst [$block getInsts] {
   if {![string match rebuffer* [$inst getName]]} {
