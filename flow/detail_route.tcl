@@ -16,8 +16,11 @@ global_connect
 # DETAILED ROUTE
 # The router scales with threads, and its result does not depend on their number.
 set_thread_count 10
-set route_args [list -output_drc $reports/detail_route_drc.rpt -bottom_routing_layer Metal1 \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -drc_report_iter_step 5 -verbose 1]
+# The layers are those that global routing set (Metal2 to Metal5 for wires,
+# with pin access on Metal1); this router takes no layer options.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set route_args [list -output_drc $reports/detail_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args
 
 # ANTENNAS
