@@ -1,6 +1,6 @@
 PYTHON_EXE ?= python3
 
-.PHONY: cts route finish gds
+.PHONY: cts route finish gds picture
 
 # CLOCK TREE
 cts: $(FLOW_DIR)/cts.odb
@@ -29,3 +29,11 @@ $(FLOW_DIR)/stamps/stream_gds.sum: FORCE
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/stamps/stream_gds.sum $(FLOW_DIR)/final.odb
 	$(PYTHON_EXE) flow/stream_gds.py $(FLOW_DIR)/final.def $@ 2>&1 | tee $(FLOW_DIR)/logs/stream_gds.log
+
+# PICTURE
+picture: $(FLOW_DIR)/reports/routed_small.png
+
+$(FLOW_DIR)/reports/routed_small.png: $(FLOW_DIR)/final.odb flow/routed_picture.tcl
+	$(OPENROAD) -log $(FLOW_DIR)/logs/routed_picture.log flow/routed_picture.tcl
+	klayout -b -r flow/shrink_image.py -rd input=$(FLOW_DIR)/reports/routed.png \
+		-rd output=$@ -rd width=800
