@@ -188,6 +188,11 @@ Layout findings
        mouths after placement, and cells wired only to one channel's strip
        pins kept in that channel. Then the lanes fenced to their own
        channels and the rest kept in the spine, which more than halved the
-       nets through the mouths. Global routing still overflows and timing
-       regressed, so the finding stays open.
-     - run records R1, R2 and R3
+       nets through the mouths, but overflowed in the spine and lost 5 ns of
+       setup. The flow now keeps only the region taps: placement is free
+       and timing-driven, nets are left whole, and global routing at
+       adjustments 0.3, 0.2 and 0.1, with the clock nets at the default
+       rule, converges with no overflow. The detour still costs setup on
+       routed parasitics (-0.829 ns at global route against -0.145 ns on
+       the estimate), so the finding stays open.
+     - run records R1 to R4

@@ -19,3 +19,6 @@ p9h,2026-12-24,c3e2b48+,cts,-3.62,-2164.2,,5855,,
 p10,2026-12-24,1ce7d9c,spares,-5.797,-312.54,0.033,20419,,1619992
 p11,2026-12-24,1ce7d9c+,detail_place,-5.16,-275.70,,,,
 p12,2026-12-24,1ce7d9c+,global_place,,,,,,
+p13,2026-12-24,b3ffe1a,detail_place,0.02,0.00,,,,
+c4,2026-12-24,b3ffe1a,spares,-0.145,-0.23,0.027,,,1575549
+g1,2026-12-24,b3ffe1a,global_route,-0.829,-100.88,-0.026,0,,
