@@ -14,6 +14,20 @@ check_placement -verbose
 density_fill -rules $::env(PLATFORM_DIR)/fill.json
 global_connect
 
+# NET NAMES
+# The tree's taps and the strips' clock buffers were made with a net of the
+# same name as their instance, which a Verilog netlist cannot hold (the
+# sign-off netlist read stopped on clock_tap_east_0). Such nets get a _net
+# suffix; names carry no geometry, so nothing else changes.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "Renamed $renamed nets that shared a name with an instance"
+
 write_db $::env(FLOW_DIR)/final.odb
 write_def $::env(FLOW_DIR)/final.def
 
