@@ -27,17 +27,24 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
 
+[[allow]]
+what = "constant_output"
+names = ["rpt_data[0]", "rpt_data[1]", "rpt_data[2]", "rpt_data[3]", "rpt_data[4]", "rpt_data[5]", "rpt_data[6]", "rpt_data[7]", "rpt_data[8]", "rpt_data[9]"]
+reason = "bits 9 to 0 of both report words are 0 by the report format (specification, Report word)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[12]", "s_axis_tdata[13]", "s_axis_tdata[14]", "s_axis_tdata[15]", "s_axis_tdata[28]", "s_axis_tdata[29]", "s_axis_tdata[30]", "s_axis_tdata[31]", "s_axis_tuser[4]"]
+reason = "the stream's ignored and reserved fields, not read (specification, Stream fields)"
+
+# The shift mode only shifts the chains and is not searched for crossings, so
+# the reset needs no entry of its own there (an entry for it matched nothing
+# in run S1).
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins; each reaches only reset_sync or sync_2ff chains"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so the tester drives reset directly"
 
 [[crossing]]
 scheme = "synchroniser"
