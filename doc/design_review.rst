@@ -75,8 +75,10 @@ First review
      - medium
      - BIST runs one preamble range (four macros) per pass.
      - power of the BIST run beside the workload's on the final netlist,
-       from ``signoff/solent_prd_bist.toml`` and the full run (not yet run,
-       since no routed database exists yet)
+       from ``signoff/solent_prd_bist.toml`` and the full run. In run S1
+       (run record R5) the BIST run drew 97.1 mW and the workload 97.2 mW,
+       44 mW of it in the clock tree in each, with a static drop of 1.06%
+       and 1.05%; the power checks passed in both.
    * - DR-8
      - Level 0 with one repetition restarts while level 2 of the same cell
        is at group 8. One counter set per cell breaks one of them.
@@ -99,17 +101,25 @@ First review
      - Spare groups placed per channel.
      - ``make check-spares``. On the P7 database after the tree and
        spares, 98,955 cells lie within 150 um of one of 109 groups, the
-       farthest at 148.1 um.
+       farthest at 148.1 um. On the final database of run S1 the check
+       passes again with 109 groups.
    * - DR-11
      - A 0.5 ns macro clock lead leaves macro input hold negative.
      - medium
      - About 1.0 ns lead at slow, delay cells at macro inputs as the
        fall-back.
      - hold at slow and fast with extracted parasitics, and the hold cells
-       at strip pins, in the detailed-routing reports (not yet run). After
-       the tree (run C3) the strips lead by 0.61 to 0.74 ns at slow and 0.41
-       to 0.47 ns at fast, and hold is +0.012 ns at slow and +0.036 ns at
-       fast on placement parasitics.
+       at strip pins, in the detailed-routing reports. After the tree (run
+       C4) the strips lead by 0.65 to 0.75 ns at slow and 0.45 to 0.48 ns at
+       fast. On the routed database (run record R5) 602 hold buffers are in
+       the design, 95 of them on the way into strip pins. The flow's own
+       extraction reads hold -0.426 ns at slow and -0.186 ns at fast, worst
+       into a strip's BIST data input, which needs 1.0 ns of hold at slow,
+       from BIST registers clocked behind their gate at 1.65 ns. Sign-off
+       (S1) reads hold met at slow and -0.038 ns at fast, 14 endpoints;
+       the five that its report lists are register inputs, not strip pins
+       (the other nine were not read). Open until hold is repaired on
+       routed parasitics.
 
 Second review
 -------------

@@ -9,55 +9,58 @@ a 64-bit valid/ready port. Per-cell configuration arrives over an 8-bit
 register ring on its own clock. The block is one flat macro, `solent_prd`,
 in IHP SG13G2 at 140 MHz, with twelve single-port SRAMs.
 
-![placed layout after the clock tree and spares, run C3](runs/placed.png)
+![routed and filled layout, run S1](runs/routed.png)
 
 **Status: not signed off.** The RTL is frozen. The design is placed, its
-clock tree is built and the spares are in, but it is not yet routed, so no
-GDS exists and the full sign-off run has not been made. The strips cut the
-core into regions that a wire can join only through the spine. Placement
-now fences the timing lanes to their own channels and keeps every other unit
-in the spine (run record R3), which cut the nets through the mouths by more
-than half, but the present database (P10) misses setup by 5.8 ns and its
-first global route still overflows. Open items are listed below.
+clock tree built, routed with no violation left by the router, filled and
+streamed to GDS, and the first full sign-off run (S1) has been made on it.
+Its verdict is SIGNOFF FAIL; every failing item stands in `signoff/pending`
+with its figure. The largest misses are setup at the slow corner (-2.49 ns
+on sign-off's maximum RC), slew and capacitance on long nets that detour
+round the strips, hold at the fast corner (-0.038 ns, 14 endpoints) and 62
+antenna nets. Open items are listed below.
 
 ## Targets and results
 
 Figures name the run that made them. Runs are recorded in `runs/runs.csv`
-with a note for each in `runs/`. P7 and C3 are placement and clock tree at
-0f1478a. P10 is the present flow's database after the tree and spares. The
-picture is C3's.
+with a note for each in `runs/`. P13, C4 and G1 are placement, clock tree
+and global route at b3ffe1a (run record R4); S1 is the full sign-off run
+on the routed, filled database of that flow (run record R5).
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, slow corner (1.08 V, 125 C) | 7.14 ns, setup uncertainty 0.2 ns, 5% OCV | after the tree WNS -5.797 ns, TNS -312.5 ns (placement parasitics); C3 had -0.319 ns, TNS -1.78 ns | P10, C3 |
-| hold | met, uncertainty 0.05 ns | after the tree +0.066 ns slow, +0.033 ns fast (placement parasitics) | P10 |
-| register-ring clock | 25 MHz, asynchronous | constrained; early sign-off passes sdc, constrained, exceptions | CI |
+| core clock, slow corner (1.08 V, 125 C) | 7.14 ns, setup uncertainty 0.2 ns, 5% OCV | setup WNS -2.493 ns, 1,414 of 23,932 endpoints miss (sign-off, maximum RC); the flow's own extraction at nominal RC read +1.300 ns | S1 |
+| hold | met, uncertainty 0.05 ns | -0.038 ns at fast, 14 endpoints (sign-off); met at slow | S1 |
+| register-ring clock | 25 MHz, asynchronous | constrained; sdc, constrained and exceptions pass | S1 |
 | scan shift | 20 MHz, own mode | nine chains (8 x 1,368 or 1,369 on clk, 51 on ring_clk) shift through in simulation | `make check-scan`, CI |
 | reset | no control output unknown after reset | four-state run passes on the stitched netlist | `make check-reset`, CI |
-| clock tree | one register tree, strips about 1.0 ns ahead at slow | register spread 1.05 ns slow (p1 to p99 0.38 ns), strips 0.89 ns ahead at slow, 0.51 ns at fast | P10, `make check-clock-tree` |
-| port budgets | stream 3.2 ns, report 3.6 ns, ring 16 ns | in the SDC from the mean clock arrival; judged only by a full run | CI |
+| clock tree | one register tree, strips about 1.0 ns ahead at slow | register spread 0.55 ns slow (p1 to p99 0.40 ns), strips 0.65 to 0.75 ns ahead at slow, 0.45 to 0.48 ns at fast (placement estimate); sign-off's clock slew misses at 7 spare-flop pins at typical | C4, S1 |
+| port budgets | stream 3.2 ns, report 3.6 ns, ring 16 ns | in the SDC from the mean clock arrival; sdc passes | S1 |
 | search bound | all reports within 70,000 cycles | 64,679 cycles at 3 lanes | bench `+test=workload` |
-| coverage | 90% of lines and branches | 100% of lines (1,206) and branches (448), three written exclusions | CI |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | CI |
-| size | about 32,000 cells (locked limit 64,000) | 70,914 logic cells at 3 lanes | P4 synthesis |
-| outline | 1.5:1, 56% utilization when routed | core 2,625.12 x 1,750.14 um (4.59 mm2), 56.7% after the tree and spares | P10, `make check-utilization` |
-| spares | every cell within 150 um of a group | 109 groups, farthest cell 146.6 um | P10, `make check-spares` |
-| supply taps | five per rail on TopMetal2 | five per rail, on the straps | P10, `make check-taps` |
-| routing | Metal1 to Metal5 signals, no overflow | first global route leaves 20,419 overflow (P10), 5,855 (p9h), 11,627 (P7) | R3, R2 |
-| static IR drop, power, decap | 1.6% at the workload's power, decap by the bypass rule | not run | - |
-| DRC, LVS, antenna, fill | clean | not run | - |
+| coverage | 90% of lines and branches | coverage passes (6 of 6 items), three written exclusions | S1 |
+| mutants | 26 of 30, 14 of 20 in control | mutants passes | S1 |
+| size | about 32,000 cells (locked limit 64,000) | 70,914 logic cells at 3 lanes; size passes against the locked limit | P4 synthesis, S1 |
+| outline | 1.5:1, 56% utilization when routed | core 2,625.12 x 1,750.14 um (4.59 mm2), 55.8% after the tree and spares, 56% routed | C4, G1 |
+| spares | every cell within 150 um of a group | 109 groups, every cell within 150 um | C4, `make check-spares` |
+| supply taps | five per rail on TopMetal2 | five per rail, on the straps; grid passes | C4, S1 |
+| routing | Metal1 to Metal5 signals, no overflow | global route converges with no overflow; the router ends with no violation | G1, R4 |
+| antenna | clean | 62 nets over the ratio | S1 |
+| power, static IR drop | 1.6% at the workload's power | BIST run 97.1 mW, 1.06% drop | S1 (BIST configuration) |
+| DRC, LVS, fill | clean | see `signoff/pending` and run record R5 | S1 |
 
 ## RTL freeze
 
 The RTL is frozen at 74be4a4 for this pass. Later RTL changes need a reason
 from a report, a review finding or a failing test.
 
-With the cell area of C3 (1.648 mm2 after the tree and spares) and the
-macros (0.987 mm2), 56% utilization at 1.5:1 gives a core of 2,659.20 x
-1,772.82 um (4.714 mm2) and a die of 2,679.36 x 1,795.50 um (4.811 mm2).
-The routed design will add hold buffers and repair, so the outline is
-computed again from the routed cell area before the next pass fixes it in
-`PLANNED_CELL_AREA`.
+On the routed design (G1), cells without fill and decap take 1,605,592 um2
+and the macros 987,090 um2, 2,592,682 um2 in all. 56% utilization at 1.5:1
+then gives a core of 2,635.20 x 1,757.70 um (4.632 mm2, on the site and row
+grid) and, with the margins of 10.08 um at the sides and 11.34 um at the top
+and bottom, a die of 2,655.36 x 1,780.38 um (4.727 mm2). The present core,
+2,625.12 x 1,750.14 um (4.594 mm2, die 2,645.28 x 1,772.82 um), holds the
+routed design at 56.4%, within the window of 52% to 60%, so this pass keeps
+it.
 
 ## Layout of the repository
 
@@ -98,18 +101,25 @@ when the content of their inputs changes.
 
 ## Open items
 
-- Routing. Global routing does not yet converge. Fencing the lanes to
-  their channels (run record R3) cut the nets through the mouths from
-  3,318 to 1,439, but the cells that strayed into the channels are moved
-  back to the mouths, where they crowd the spine, and P10's first route
-  leaves 20,419 overflow, mostly vertical. Detailed routing, fill, the GDS
-  and the full sign-off run wait on it, and with them DRC, LVS, antenna,
-  power, IR drop, the decap rule (`make check-decap`), the BIST power
-  beside the workload's (DR-7) and hold with extracted parasitics (DR-11).
-- Timing after the tree is -5.797 ns at slow on placement parasitics (P10),
-  against -0.319 ns in C3. Global placement with fences stopped whenever it
-  was timing-driven (RSZ-2008, GPL-0307), and without it the pair-product
-  engine's update logic is scattered.
+- Sign-off run S1 (run record R5) fails; each failing item stands in
+  `signoff/pending` with its figure: setup -2.493 ns at slow and hold
+  -0.038 ns at fast on sign-off's parasitics, slew and capacitance on long
+  nets (330 and 210 pins at slow), one clock buffer with a fanout of 16,
+  clock slew at seven spare flops, 62 antenna nets, and 221 registers
+  whose next states the RTL check could not match. No repair or ECO has
+  run on routed parasitics yet; that is the next stage. Structure and
+  crossings failed on the configuration of S1 and pass on the present one
+  in a partial run; a full run with it is still to be made.
+- The strips force nets that cross them round through the spine (design
+  review L-1). The open placement routes with no overflow, but the detours
+  cost setup on routed parasitics. The fenced placement of run record R3
+  and the mouth split of R2 stay in the flow behind `PLACE_FENCES=1` and
+  `SPLIT_CROSSINGS=1`, and are not used.
+- Antennas: diodes go in at global route only; after detailed routing the
+  rows are full of decap, so the repair there can only add jumpers, which
+  mended none of the 62 nets.
+- The decap rule (`make check-decap`) needs the workload's report of a
+  full run, and is recorded in run record R5 where that run finished.
 - Two users on one preamble are rarely both found. Equal users 64
   hypotheses apart cancel each other's large-hop term, so the metric peaks
   between them (design review R2-1, and the second half of DR-1). The model
