@@ -81,7 +81,21 @@ ir           PASS    2 of 2
 rtl          FAIL    5 of 6: 221 of 11,151 registers' next states differ
                      from the RTL, 40 registers without a partner
 routing      PASS    6 of 6
+drc          FAIL    3 of 8: only density rules, global Metal2, Metal3 and
+                     Metal4 density under 35% (M2.j, M3.j, M4.j), Metal2
+                     and Metal3 coverage under 25% in 17 and 4 windows of
+                     800 x 800 um (M2Fil.h, M3Fil.h); 3,947 s
+goals        PASS    1 of 1 (report cycles 64,679 against 70,000)
+record       ERROR   runs/signoff.csv has no row; the run was not made with
+                     --record
+levels       N/A     no hardened block
+faults       N/A     none listed
 ===========  ======  =====================================================
+
+Verdict: ``SIGNOFF FAIL solent_prd (not signed off): 21 passed; failed:
+rtl, structure, crossings, antenna, drc, slack, clocks, electrical,
+record``. Figures: die 4.6896 mm2, core 4.5943 mm2, cells 1.6056 mm2, wire
+6.117 m, power 97.201 mW, setup slack -2.4934 ns, hold slack -0.037678 ns.
 
 The BIST configuration's power run gave 97.1 mW (clock 44.0 mW, macros
 15.5 mW) and a static drop of 1.06% (12.7 mV).
@@ -108,3 +122,7 @@ reset, utilization is 56.4% (1,605,592 um2 of cells and 987,090 um2 of
 macros), the strips lead the registers by 0.65 to 0.75 ns at slow, five
 taps per rail, and every cell lies within 150 um of one of 109 spare groups.
 The clock figures use the placement estimate, not extracted parasitics.
+``make check-decap`` on S1's reports passed: 146,612 decap cells give
+5,419 pF against the 2,410 pF that the bypass rule of Digital Systems
+Engineering (Dally and Poulton), section 5.3.5, asks for at a peak of
+81.0 mA (the larger of the workload's 97.2 mW and the BIST run's 97.1 mW).

@@ -46,7 +46,8 @@ on the routed, filled database of that flow (run record R5).
 | routing | Metal1 to Metal5 signals, no overflow | global route converges with no overflow; the router ends with no violation | G1, R4 |
 | antenna | clean | 62 nets over the ratio | S1 |
 | power, static IR drop | 1.6% at the workload's power | BIST run 97.1 mW, 1.06% drop | S1 (BIST configuration) |
-| DRC, LVS, fill | clean | see `signoff/pending` and run record R5 | S1 |
+| DRC, LVS, fill | clean | LVS passes; DRC fails only the kit's density rules (Metal2 to Metal4 under 35%) | S1 |
+| decap | the bypass rule of Dally and Poulton, section 5.3.5 | 5,419 pF placed against 2,410 pF needed | S1, `make check-decap` |
 
 ## RTL freeze
 
@@ -105,8 +106,9 @@ when the content of their inputs changes.
   `signoff/pending` with its figure: setup -2.493 ns at slow and hold
   -0.038 ns at fast on sign-off's parasitics, slew and capacitance on long
   nets (330 and 210 pins at slow), one clock buffer with a fanout of 16,
-  clock slew at seven spare flops, 62 antenna nets, and 221 registers
-  whose next states the RTL check could not match. No repair or ECO has
+  clock slew at seven spare flops, 62 antenna nets, the kit's metal
+  density rules, 221 registers whose next states the RTL check could not
+  match, and the record check, since no run was yet made with `--record`. No repair or ECO has
   run on routed parasitics yet; that is the next stage. Structure and
   crossings failed on the configuration of S1 and pass on the present one
   in a partial run; a full run with it is still to be made.
@@ -118,8 +120,6 @@ when the content of their inputs changes.
 - Antennas: diodes go in at global route only; after detailed routing the
   rows are full of decap, so the repair there can only add jumpers, which
   mended none of the 62 nets.
-- The decap rule (`make check-decap`) needs the workload's report of a
-  full run, and is recorded in run record R5 where that run finished.
 - Two users on one preamble are rarely both found. Equal users 64
   hypotheses apart cancel each other's large-hop term, so the metric peaks
   between them (design review R2-1, and the second half of DR-1). The model
