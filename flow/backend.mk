@@ -1,6 +1,6 @@
 PYTHON_EXE ?= python3
 
-.PHONY: cts route finish gds picture
+.PHONY: cts route eco finish gds picture
 
 # CLOCK TREE
 cts: $(FLOW_DIR)/cts.odb
@@ -14,10 +14,19 @@ $(FLOW_DIR)/spares.odb: $(FLOW_DIR)/cts.odb
 $(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/spares.odb
 $(FLOW_DIR)/detail_route.odb: $(FLOW_DIR)/global_route.odb
 
+# ECO ON ROUTED PARASITICS
+eco: $(FLOW_DIR)/eco_route.odb
+
+$(FLOW_DIR)/stamps/eco.sum $(FLOW_DIR)/stamps/eco_route.sum $(FLOW_DIR)/stamps/fill.sum: FORCE
+	@scripts/stamp.sh $@ flow/$(basename $(notdir $@)).tcl flow/parasitics.tcl flow/extract.tcl flow/load.tcl flow/config.mk $(SDC_FILE) $(FLOW_SDC)
+
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/detail_route.odb
+$(FLOW_DIR)/eco_route.odb: $(FLOW_DIR)/eco.odb
+
 # FILL
 finish: $(FLOW_DIR)/final.odb
 
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/stamps/fill.sum $(FLOW_DIR)/detail_route.odb
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/stamps/fill.sum $(FLOW_DIR)/eco_route.odb
 	mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
 	$(OPENROAD) -log $(FLOW_DIR)/logs/fill.log flow/fill.tcl
 
