@@ -112,14 +112,13 @@ First review
        at strip pins, in the detailed-routing reports. After the tree (run
        C4) the strips lead by 0.65 to 0.75 ns at slow and 0.45 to 0.48 ns at
        fast. On the routed database (run record R5) 602 hold buffers are in
-       the design, 95 of them on the way into strip pins. The flow's own
-       extraction reads hold -0.426 ns at slow and -0.186 ns at fast, worst
-       into a strip's BIST data input, which needs 1.0 ns of hold at slow,
-       from BIST registers clocked behind their gate at 1.65 ns. Sign-off
-       (S1) reads hold met at slow and -0.038 ns at fast, 14 endpoints;
-       the five that its report lists are register inputs, not strip pins
-       (the other nine were not read). Open until hold is repaired on
-       routed parasitics.
+       the design, 95 of them on the way into strip pins. The hold
+       figures that R5 gave from the flow's own extraction are withdrawn,
+       since that extraction carried no wire capacitance (run record R6).
+       Sign-off (S1) reads hold met at slow and -0.038 ns at fast, 14
+       endpoints; the five that its report lists are register inputs, not
+       strip pins (the other nine were not read). The ECO stage of R6
+       repairs hold on routed parasitics; its result is in R6.
 
 Second review
 -------------

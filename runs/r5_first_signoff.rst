@@ -37,6 +37,9 @@ clock gate at 1.65 ns, against about 3.0 ns for the rest, and the strip's
 BIST inputs need 1.0 ns of hold at slow. 602 hold buffers are in the
 design, 95 of them on the way into strip pins (finding DR-11).
 
+These figures are withdrawn. That extraction left the timer without wire
+capacitance, as run record R6 shows, so they rest on pin loads alone.
+
 Sign-off run S1
 ---------------
 
