@@ -15,9 +15,18 @@ $(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/spares.odb
 $(FLOW_DIR)/detail_route.odb: $(FLOW_DIR)/global_route.odb
 
 # ECO ON ROUTED PARASITICS
+# Off by default: its first run did not converge in detailed routing.
+# ECO=1 puts it between detailed routing and fill.
+ECO ?= 0
+export ECO
+ROUTED_ODB = $(if $(filter 1,$(ECO)),$(FLOW_DIR)/eco_route.odb,$(FLOW_DIR)/detail_route.odb)
+
 eco: $(FLOW_DIR)/eco_route.odb
 
-$(FLOW_DIR)/stamps/eco.sum $(FLOW_DIR)/stamps/eco_route.sum $(FLOW_DIR)/stamps/fill.sum: FORCE
+$(FLOW_DIR)/stamps/eco_switch: FORCE
+	@mkdir -p $(@D); echo "ECO=$(ECO)" | cmp -s - $@ || echo "ECO=$(ECO)" > $@
+
+$(FLOW_DIR)/stamps/eco.sum $(FLOW_DIR)/stamps/eco_route.sum: FORCE
 	@scripts/stamp.sh $@ flow/$(basename $(notdir $@)).tcl flow/parasitics.tcl flow/extract.tcl flow/load.tcl flow/config.mk $(SDC_FILE) $(FLOW_SDC)
 
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/detail_route.odb
@@ -26,7 +35,10 @@ $(FLOW_DIR)/eco_route.odb: $(FLOW_DIR)/eco.odb
 # FILL
 finish: $(FLOW_DIR)/final.odb
 
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/stamps/fill.sum $(FLOW_DIR)/eco_route.odb
+$(FLOW_DIR)/stamps/fill.sum: $(FLOW_DIR)/stamps/eco_switch FORCE
+	@scripts/stamp.sh $@ flow/fill.tcl flow/parasitics.tcl flow/load.tcl flow/config.mk $(SDC_FILE) $(FLOW_SDC) $<
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/stamps/fill.sum $(ROUTED_ODB)
 	mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
 	$(OPENROAD) -log $(FLOW_DIR)/logs/fill.log flow/fill.tcl
 

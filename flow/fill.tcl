@@ -1,8 +1,14 @@
 source flow/load.tcl
 set ::clock_tree_built 1
-load_stage eco_route.odb
+if {$::env(ECO)} {
+  load_stage eco_route.odb
+} else {
+  load_stage detail_route.odb
+}
 set block [ord::get_db_block]
 set reports $::env(FLOW_DIR)/reports
+source flow/parasitics.tcl
+rename_instance_nets
 
 # FILL CELLS
 # Plain fill only. Decap cells placed after routing break Metal1 spacing to
@@ -21,7 +27,6 @@ write_def $::env(FLOW_DIR)/final.def
 
 # REPORTS
 set_propagated_clock [all_clocks]
-source flow/parasitics.tcl
 read_routed_parasitics final
 report_slack $reports/final_timing.rpt
 report_checks -path_delay max -format full_clock_expanded -digits 3 > $reports/final_worst_path.rpt

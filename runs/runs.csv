@@ -23,3 +23,4 @@ p13,2026-12-24,b3ffe1a,detail_place,0.02,0.00,,,,
 c4,2026-12-24,b3ffe1a,spares,-0.145,-0.23,0.027,,,1575549
 g1,2026-12-24,b3ffe1a,global_route,-0.829,-100.88,-0.026,0,,
 s1,2026-12-24,c372616,signoff,-2.493,-584.6,-0.038,0,,1605592
+e1,2026-12-24,4721862,eco_route,,,,,5102,

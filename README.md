@@ -18,7 +18,11 @@ Its verdict is SIGNOFF FAIL; every failing item stands in `signoff/pending`
 with its figure. The largest misses are setup at the slow corner (-2.49 ns
 on sign-off's maximum RC), slew and capacitance on long nets that detour
 round the strips, hold at the fast corner (-0.038 ns, 14 endpoints) and 62
-antenna nets. Open items are listed below.
+antenna nets. An ECO stage on routed parasitics can sit between detailed
+routing and fill (`make ECO=1`, run record R6), but its first run (E1) did
+not converge in detailed routing, so it is off by default and S1 is still
+the last full sign-off run. Open items are
+listed below.
 
 ## Targets and results
 
@@ -29,7 +33,7 @@ on the routed, filled database of that flow (run record R5).
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, slow corner (1.08 V, 125 C) | 7.14 ns, setup uncertainty 0.2 ns, 5% OCV | setup WNS -2.493 ns, 1,414 of 23,932 endpoints miss (sign-off, maximum RC); the flow's own extraction at nominal RC read +1.300 ns | S1 |
+| core clock, slow corner (1.08 V, 125 C) | 7.14 ns, setup uncertainty 0.2 ns, 5% OCV | setup WNS -2.493 ns, 1,414 of 23,932 endpoints miss (sign-off, maximum RC); the flow's extraction through a SPEF reads the same on that database | S1, R6 |
 | hold | met, uncertainty 0.05 ns | -0.038 ns at fast, 14 endpoints (sign-off); met at slow | S1 |
 | register-ring clock | 25 MHz, asynchronous | constrained; sdc, constrained and exceptions pass | S1 |
 | scan shift | 20 MHz, own mode | nine chains (8 x 1,368 or 1,369 on clk, 51 on ring_clk) shift through in simulation | `make check-scan`, CI |
@@ -46,7 +50,7 @@ on the routed, filled database of that flow (run record R5).
 | routing | Metal1 to Metal5 signals, no overflow | global route converges with no overflow; the router ends with no violation | G1, R4 |
 | antenna | clean | 62 nets over the ratio | S1 |
 | power, static IR drop | 1.6% at the workload's power | BIST run 97.1 mW, 1.06% drop | S1 (BIST configuration) |
-| DRC, LVS, fill | clean | LVS passes; DRC fails only the kit's density rules (Metal2 to Metal4 under 35%) | S1 |
+| DRC, LVS, fill | clean | LVS passes; DRC fails only the kit's density rules (Metal2 to Metal4 under 35%). The project's fill, on S1's routing, gives 37.3%, 39.1% and 44.0% and passes the kit's density deck (not yet in a sign-off run) | S1, R6 |
 | decap | the bypass rule of Dally and Poulton, section 5.3.5 | 5,419 pF placed against 2,410 pF needed | S1, `make check-decap` |
 
 ## RTL freeze
@@ -93,7 +97,7 @@ runs the model tests.
 | `make test` | the test command of CI: model tests, sign-off of lock, design, bench, mutants and coverage, the flow through global placement, the early sign-off, the floorplan check, the scan shift and the four-state reset run |
 | `python3 model/gen_cases.py` | regenerates every test case |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each saving its database in `build/flow/` |
-| `make cts`, `make route`, `make finish`, `make gds` | the later stages |
+| `make cts`, `make route`, `make finish`, `make gds` | the later stages; with `ECO=1`, `make eco` repairs on routed parasitics and routes again ahead of fill |
 | `make check-layout`, `make check-scan`, `make check-reset` | the project's own checks (each with a `-bad` target) |
 | `make signoff` | the full sign-off run and the project's checks |
 
@@ -108,10 +112,26 @@ when the content of their inputs changes.
   nets (330 and 210 pins at slow), one clock buffer with a fanout of 16,
   clock slew at seven spare flops, 62 antenna nets, the kit's metal
   density rules, 221 registers whose next states the RTL check could not
-  match, and the record check, since no run was yet made with `--record`. No repair or ECO has
-  run on routed parasitics yet; that is the next stage. Structure and
-  crossings failed on the configuration of S1 and pass on the present one
-  in a partial run; a full run with it is still to be made.
+  match, and the record check, since no run was yet made with `--record`.
+  Structure and crossings failed on the configuration of S1 and pass on the
+  present one in a partial run; a full run with it is still to be made.
+- The ECO stage (run record R6) splits the fanout-16 clock buffer, gives
+  far spare flops their own clock buffer, buffers 1,979 long nets at their
+  driver, repairs slew, capacitance, setup and hold on extracted
+  parasitics and adds diodes while the rows are free. Its first run E1
+  ended its incremental global route with congestion, and the detailed
+  route from the guides stood at 5,102 violations after twelve passes,
+  mostly Metal4 shorts in the channels, and was stopped. No timing figure
+  of the repaired design exists yet, and the stage is off by default
+  (`ECO=1` turns it on).
+- The RTL check's miss is a naming one: synthesis widened the peak stage's
+  register arrays into rows and recoded `next_block` one-hot (run record
+  R6). Mapping the arrays to word registers ahead of synthesis and
+  `-nofsm` give every register its RTL name; that change waits for the
+  next rebuild from synthesis.
+- The flow's detail route stage still extracts in its own session for its
+  timing report, which carries no wire load. Its figures are not used; the
+  ECO stage and the fill stage read routed parasitics through a SPEF.
 - The strips force nets that cross them round through the spine (design
   review L-1). The open placement routes with no overflow, but the detours
   cost setup on routed parasitics. The fenced placement of run record R3
