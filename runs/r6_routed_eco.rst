@@ -133,8 +133,11 @@ What is left open
 - The long-net buffer only moves the detour behind a stronger driver. The
   detours themselves come from placement across the strips (finding L-1).
 - The global route stage's own estimate read -0.83 ns where the extraction
-  reads -2.49 ns, so the repair at global route aims short. Its wire model
-  was not compared with the extraction.
+  reads -2.49 ns, so the repair at global route aims short. One net shows
+  why: ``_079544_`` has about 1,100 um of Metal5 and 480 um of Metal4, which
+  the platform's layer values (0.086 and 0.166 fF/um) put at 175 fF, while
+  the extraction gives 333 fF at nominal. The layer values were not yet
+  fitted to the extraction over the whole design.
 
 Metal fill
 ----------
