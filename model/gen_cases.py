@@ -273,6 +273,77 @@ def peak():
     return case, occasion
 
 
+# TIES
+
+def split_sum(value):
+    """Six samples of at most 2047 in magnitude that add up to value."""
+    low, extra = divmod(value, 6)
+    return [low + (index < extra) for index in range(6)]
+
+
+def cover_back(part, cover):
+    """The sample that descrambles to part under cover."""
+    real, imaginary = part
+    return [(real, imaginary), (-imaginary, real), (-real, -imaginary), (imaginary, -real)][cover]
+
+
+def hop_word_beats(cell, block, seed, targets):
+    """Beats of a one-repetition occasion whose preamble slots get the given hop words.
+
+    Antenna 0 carries a unit group sum in group 1 and L in group 2, antenna 1 carries S in
+    group 0 and a unit sum in group 1, so each pair product holds one of the two words and
+    the others are zero. An upward hop takes the conjugate, which the sums undo here."""
+    offset = model.repetition_offset(seed, 0)
+    for group in range(4):
+        sums = {}
+        for preamble, (small, large) in targets.items():
+            first_index = (preamble + offset) % 12
+            tone = 12 * block + model.group_tone(preamble, offset, group)
+            zero = 0j
+            if group == 0:
+                up = model.upward(first_index, 1)
+                sums[tone] = (zero, small if up else small.conjugate())
+            elif group == 1:
+                sums[tone] = (1 + 0j, 1 + 0j)
+            elif group == 2:
+                up = model.upward(first_index, 2)
+                sums[tone] = (large.conjugate() if up else large, zero)
+            else:
+                sums[tone] = (zero, zero)
+        for symbol in range(6):
+            cover = (cell + symbol) % 4
+            for tone in range(12 * block, 12 * block + 12):
+                for antenna in range(2):
+                    total = sums.get(tone, (0j, 0j))[antenna]
+                    part = (split_sum(int(total.real))[symbol], split_sum(int(total.imag))[symbol])
+                    i, q = cover_back(part, cover)
+                    tuser = cell << 12 | antenna << 11 | tone << 5 | int(group == 0) << 3 | symbol
+                    yield tuser, (q & 0xFFF) << 16 | i & 0xFFF
+
+
+# Hop words (SI, SQ, LI, LQ) whose metrics hold two local maxima two hypotheses apart at
+# k = 3n - 1 and 3n + 1, the first below 0 and the second the best distant one at or above
+# 0, so the peak stage meets them as a pair of items in one cycle.
+NEAR_TIES = [(-5299, 6559, 1155, -848), (-321, -1191, -206, 2), (150, 2655, 149, 425),
+             (8126, 3491, 970, 1137), (-567, -114, -90, 36)]
+
+
+def ties():
+    case = Case("ties")
+    cell, block, seed = 10, 2, 0x16D
+    case.configure(cell, seed, {0: (1 << block, 0, 0, 0)})
+    large_angle = 2 * math.pi * 120 / 256
+    words = [(0, 0, 9000, 0), (0, 0, round(9000 * math.cos(large_angle)), round(9000 * math.sin(large_angle)))]
+    words += NEAR_TIES
+    targets = {preamble: (complex(*word[:2]), complex(*word[2:])) for preamble, word in enumerate(words)}
+    case.stream(hop_word_beats(cell, block, seed, targets))
+    for preamble, word in enumerate(words):
+        held = case.detector.hop_words[(cell, 12 * block + preamble)]
+        if held != list(word):
+            raise model.ModelError(f"ties: slot {12 * block + preamble} holds {held}, not {list(word)}")
+    return case
+
+
 # LEVELS
 
 def levels():
@@ -496,6 +567,7 @@ BUILDERS = {
     "workload": workload,
     "sweep": lambda: sweep()[0],
     "peak": lambda: peak()[0],
+    "ties": ties,
     "levels": levels,
     "scaling": scaling,
     "errors": errors,

@@ -205,6 +205,21 @@ def test_peak_case():
     assert [k for k in model.candidates(values)[:4]] == [100, 59, 141, 18]
 
 
+def test_ties_case():
+    case = cases.ties()
+    found = cases.users_by_slot(case, 10, 0)
+    assert [user["k"] for user in found[24]] == [0, 128]
+    assert [user["k"] for user in found[25]] == [20, 148]
+    assert found[24][0]["metric"] == found[24][1]["metric"]
+    assert found[25][0]["metric"] == found[25][1]["metric"]
+    for slot in range(26, 26 + len(cases.NEAR_TIES)):
+        values = model.metric(case.detector.hop_words[(10, slot)])
+        second = found[slot][1]["k"]
+        assert second % 3 == 1
+        assert second - 2 in model.candidates(values)
+        assert values[second - 2] < 0 <= values[second]
+
+
 @pytest.mark.parametrize("slot, k0", [(1, 10), (2, 0), (3, 255)])
 def test_wrapped_side_lobe_is_not_a_second_user(slot, k0):
     case, occasion = cases.peak()

@@ -316,6 +316,7 @@ module solent_prd_tb;
     measured_take_cycle = -1;
     mark_cycle = -1;
     beats_accepted = 0;
+    user_take_cycle = -1;
   endtask
 
   // The measured search ends with the last search-end word before a cell and level is searched a second time.
@@ -341,6 +342,9 @@ module solent_prd_tb;
   longint measured_take_cycle = -1;
   bit     monitor_on = 1'b0;
   int     ready_low_percent = 0;
+  int     preamble_cycles = 0;             // ceil(256 / LANES) once LANES is read, else no spacing check
+  longint user_take_cycle = -1;            // last user 1 word of the running job
+  logic [11:0] user_place = '0;            // its cell, level and slot
 
   function automatic string describe(logic [63:0] word);
     case (word[63:62])
@@ -359,11 +363,31 @@ module solent_prd_tb;
       fail($sformatf("%s: report %0d of %0d mismatch: expected %h (%s), got %h (%s)", case_name, taken_count + 1,
                      expected_count, expected[taken_count + 1], describe(expected[taken_count + 1]), word,
                      describe(word)));
+    check_preamble_spacing(word);
     taken_count++;
     if (taken_count == measured_count)
       measured_take_cycle = cycle + 1;
     if (taken_count == expected_count)
       final_take_cycle = cycle + 1;
+  endfunction
+
+  // With rpt_ready held high a job's preambles start back to back, so the user 1 words of two
+  // neighbouring slots are taken exactly one preamble time apart.
+  function automatic void check_preamble_spacing(logic [63:0] word);
+    if (preamble_cycles == 0 || ready_low_percent != 0)
+      return;
+    if (word[63:62] == 2'b10) begin
+      user_take_cycle = -1;
+      return;
+    end
+    if (word[63:62] != 2'b01 || word[49])
+      return;
+    if (user_take_cycle >= 0 && word[61:56] == user_place[11:6] && word[55:50] == user_place[5:0] + 6'd1
+        && cycle + 1 - user_take_cycle != preamble_cycles)
+      fail($sformatf("%s: user words of slots %0d and %0d taken %0d cycles apart, expected %0d", case_name,
+                     user_place[5:0], word[55:50], cycle + 1 - user_take_cycle, preamble_cycles));
+    user_take_cycle = cycle + 1;
+    user_place = word[61:50];
   endfunction
 
   // A word seen with rpt_ready at the falling edge is taken at the next rising edge.
@@ -940,6 +964,16 @@ module solent_prd_tb;
     $display("FIGURE report_cycles %0d", report_cycles);
     if (report_cycles > REPORT_CYCLE_LIMIT)
       fail($sformatf("workload: report_cycles %0d over %0d", report_cycles, REPORT_CYCLE_LIMIT));
+  endtask
+
+  // The peak run adds a case of equal and near-equal maxima.
+  task automatic test_search_cases(string name);
+    logic [7:0] lanes;
+    ring_read_lanes(lanes);
+    preamble_cycles = (256 + lanes - 1) / lanes;
+    run_case(name, 0, 0, NO_BIST);
+    if (name == "peak")
+      run_case("ties", 0, 0, NO_BIST);
   endtask
 
   task automatic test_levels();
@@ -1569,7 +1603,8 @@ module solent_prd_tb;
       "resets": test_resets();
       "backpressure": run_case("random", 30, 30, NO_BIST);
       "levels": test_levels();
-      "sweep", "peak", "scaling", "errors", "random": run_case(test_name, 0, 0, NO_BIST);
+      "sweep", "peak": test_search_cases(test_name);
+      "scaling", "errors", "random": run_case(test_name, 0, 0, NO_BIST);
       default: fail($sformatf("no test named %s", test_name));
     endcase
     ring_idle();
