@@ -14,6 +14,6 @@ proc load_stage {odb {sdc ""}} {
     set sdc $::env(FLOW_SDC)
   }
   read_sdc $sdc
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  source flow/layer_rc.tcl
   set_dont_use $::env(DONT_USE_CELLS)
 }
