@@ -23,21 +23,24 @@ OPENROAD = openroad -no_init -exit
 FORCE:
 
 $(FLOW_DIR)/stamps/synth.sum: FORCE
-	@scripts/stamp.sh $@ $(VERILOG_FILES) $(SDC_FILE) flow/config.mk
+	@scripts/stamp.sh $@ $(VERILOG_FILES) $(SDC_FILE) flow/config.mk flow/synth_memories.tcl
 
-$(FLOW_DIR)/stamps/global_place.sum $(FLOW_DIR)/stamps/detail_place.sum $(FLOW_DIR)/stamps/cts.sum: FORCE
-	@scripts/stamp.sh $@ flow/$(basename $(notdir $@)).tcl flow/regions.tcl flow/place_fences.tcl flow/split_crossings.tcl flow/load.tcl flow/config.mk $(SDC_FILE) $(FLOW_SDC)
+$(FLOW_DIR)/stamps/floorplan.sum $(FLOW_DIR)/stamps/global_place.sum $(FLOW_DIR)/stamps/detail_place.sum $(FLOW_DIR)/stamps/cts.sum: FORCE
+	@scripts/stamp.sh $@ flow/$(basename $(notdir $@)).tcl flow/regions.tcl flow/load.tcl flow/layer_rc.tcl flow/config.mk $(SDC_FILE) $(FLOW_SDC)
 
 $(FLOW_DIR)/stamps/%.sum: FORCE
-	@scripts/stamp.sh $@ flow/$*.tcl flow/load.tcl flow/config.mk $(SDC_FILE) $(FLOW_SDC)
+	@scripts/stamp.sh $@ flow/$*.tcl flow/load.tcl flow/layer_rc.tcl flow/config.mk $(SDC_FILE) $(FLOW_SDC)
 
 .SECONDARY:
 
 # SYNTHESIS
 synth: $(FLOW_DIR)/synth.odb
 
+# ORFS dates only the sources and libraries, so its synthesis results are
+# cleared first. A change of the settings alone would keep the old netlist.
 $(FLOW_DIR)/synth.odb: $(FLOW_DIR)/stamps/synth.sum
 	mkdir -p $(FLOW_DIR)/logs
+	$(ORFS) clean_synth
 	$(ORFS) synth
 	cp $(ORFS_RESULTS)/1_synth.odb $@
 	cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_DIR)/1_synth.v
@@ -98,3 +101,5 @@ include flow/backend.mk
 include scripts/checks.mk
 include scripts/scan.mk
 include scripts/reset.mk
+include scripts/views.mk
+include scripts/maps.mk

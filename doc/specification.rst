@@ -370,6 +370,60 @@ A clean user gives M / P = 0.75 x 2047 at its k0. The large hop's side lobes
 lie 41 to 43 hypotheses from the peak at 0.68 of its height, which sets the
 48-hypothesis separation. Users closer than 48 are reported once.
 
+What the metric resolves
+------------------------
+
+The accumulators of a preamble hold two complex numbers, S and L, however
+many users sent on it, and the timing lanes evaluate the exact metric of
+those two numbers. With their magnitudes and phases,
+
+M(k) = \|S\| cos(2 pi (k - s) / 256) + \|L\| cos(2 pi 6 (k - l) / 256)
+
+where s and l follow from the phases of S and L. M is a cosine of period 256
+hypotheses plus a cosine of period 256 / 6 = 42.67. It has at most six local
+maxima, apart from rounding ripples on a very flat top, and where the
+large-hop term dominates they sit near its crests, 42.67 apart. Each user
+adds its own S and L terms. Two users also add cross terms, which are as
+large as their own terms in one repetition and shrink only as the hops move
+the tones from one repetition to the next.
+
+The following holds for every first hypothesis k1. It follows from the form
+of M and was computed with the reference model's metric and peak rule,
+without noise and without cross terms. Powers are those of the users at the
+antennas, and a lone user gives 2 M / P = 3,070 at its own k.
+
+- A lone user is reported at its own k0. Its side lobes at 42 and 43
+  hypotheses reach 0.68 of the peak and are never a second user, because of
+  the 48-hypothesis separation. A further maximum lies 83 hypotheses away at
+  up to 1.4% of the peak, so with ETA below 45 a lone user is reported a
+  second time there. ETA must be at least 45 to avoid this.
+- Two users closer than 48 hypotheses are reported once, by the peak rule.
+- Two users are both reported at their own hypotheses (within one) only in
+  two cases. Either they are 82 to 85 apart and the second has at most 0.45
+  of the first's power (at least 0.2 at 85). The second then gives
+  2 M / P of about 980 at 0.45, 550 at 0.2 and 190 at 0.05 of the first's
+  power, so ETA must lie below that. Or they are exactly 128 apart with
+  equal power. Their small-hop terms then cancel, and the six crests of the
+  large-hop term differ only by rounding, so any noise decides which two are
+  reported.
+- At every other separation from 48 to 128 the second user is not reported
+  at its own k. The stronger user is reported, often displaced towards the
+  weaker one, and a second report, if any, lies on a crest of the large-hop
+  term.
+- Two users of equal power 64 apart cancel each other's large-hop term,
+  since 6 x 64 = 384 and W^-384 = -1. M is then a single cosine that peaks
+  midway, so one report comes about 32 hypotheses from each user and
+  neither user is found (design review R2-1). With unequal power only the
+  stronger user is reported.
+- Noise and cross terms make all of the above worse. In the model, equal
+  users at 6 dB were never both found at separations of 48 to 128.
+
+The block therefore reports the presence and timing of one user per
+preamble. A second report stands for a second user only in the narrow cases
+above, and the MAC should treat it as a hint. Separating two users in
+general needs a joint two-user estimate or further tone spacings, which the
+plan does not have.
+
 Report word
 -----------
 
@@ -702,46 +756,89 @@ Floorplan
 
 The core holds the macros (0.987 mm2) and the cell area that the routed
 design is expected to have, at 56% utilization and an aspect ratio of 1.5.
-That cell area is the synthesized area (1.172 mm2 after the synthesis
-buffers are removed) times 1.35 for scan flip-flops, the clock tree, hold
-buffers and repair, so the core is (0.987 + 1.582) / 0.56 = 4.59 mm2.
-Rounded to rows and sites this gives a core of 2,625.12 x 1,750.14 um and a
-die of 2,645.28 x 1,772.82 um. After the tree and the spares (run C3) the
-cells take 1.648 mm2 and utilization is 57.4%.
+That cell area is the synthesized area of the first committed RTL (1.172
+mm2 after the synthesis buffers are removed) times 1.35 for scan flip-flops,
+the clock tree, hold buffers and repair, so the core is (0.987 + 1.582) /
+0.56 = 4.59 mm2. Rounded to rows and sites this gives a core of 2,625.12 x
+1,750.14 um and a die of 2,645.28 x 1,772.82 um, which stay fixed. Synthesis
+with word registers for the register arrays and no FSM recoding gives 1.161
+mm2 within that outline.
 
-The twelve strips stand in two columns, group sums in the west and hop and
-power banks in the east, as face-to-face pairs around three east-west
-channels. Each pair takes a third of the core height (583 um), so a channel
-is 583 - 2 x 118.78 = 346 um high, and the spine between the columns is
-2,625 - 2 x 784.48 = 1,056 um wide. Strips are in R0 (pins down) or MX (pins
-up), with a 6 um keep-out. The stream pins enter channel W1 on the west edge,
-the report pins leave channel E1 on the east edge, and clocks, resets, ring
-and test pins are on the north edge.
+The twelve strips stand in two columns against the south core edge, group
+sums in the west and hop and power banks in the east, as face-to-face pairs
+around six east-west channels. The upper strip of a pair is in R0 (pins down)
+and the lower one in MX (pins up), with a 6 um keep-out, and pairs stand back
+to back with range 2 lowest. The power strips stand against the east core
+edge, so the 367.84 um pocket beside each opens onto the spine. The spine
+between the columns is 2,625.12 - 2 x 784.48 = 1,056 um wide, and the height
+over the columns forms one band across the full core width, joined to the
+spine. The band and the spine are the open area, and every port lies on the
+band: the stream pins on the west edge, the report pins on the east edge, and
+clocks, resets, ring and test pins on the north edge over the spine.
 
-A wire can pass from one channel to another only through the spine. Each
-net with pins in more than one region (the spine or a channel) is therefore
-split at the channel mouths after placement: the pins in a channel hang on a
-buffer in the spine at that channel's mouth, and a driver in a channel
-reaches the rest through a buffer at its own mouth. Cells wired only to strip
-pins that face one channel are kept in that channel.
+A net leaves a channel only on the horizontal layers within the channel's own
+height (Metal3 and Metal5, 2.38 tracks per um each), because no vertical
+layer crosses a strip, so each channel is as high as the nets through its
+mouth need at no more than half of those tracks, plus the keep-out on both
+pin edges. At 60% the first global route overflowed at the west mouths
+(run record R7), so we keep to half. The nets are counted from the netlist
+at the floorplan stage:
 
-Which logic a channel holds is chosen from the data flow, because logic that
-the placer puts in a channel for room alone adds to its mouth's traffic. The
-three timing lanes each take a channel (W0, W2 and E2), since each is about
-90,000 um2 of cells behind about 140 interface nets. The stream ingress
-takes W1. The other channels hold only their strips' registers and the gates
-that feed nothing but a strip, and every other unit is placed in the spine.
-Global placement holds this by one fence a channel, which is removed before
-legalization so that later buffers may go anywhere.
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Signal pins
+     - Distinct nets
+     - Tied pins
+     - Near cells
+     - Mouth nets
+     - Height
+   * - W0 to W2 (group sums)
+     - 688
+     - 539
+     - 258
+     - 520
+     - 286
+     - 132.30 um
+   * - E0 to E2 (hop and power)
+     - 528
+     - 411
+     - 194
+     - 392
+     - 222
+     - 105.84 um
+
+A west pair has 688 signal pins, but the byte masks of both ports and the
+delay select are tied (258 pins with a tie cell each), and the address and
+BIST data background of the two strips share nets, so 539 distinct nets
+remain. A register on a strip's pins whose other nets all stay in the
+channel, or leave through one net (the read registers), is placed in the
+channel with its tie cells, which leaves 286 nets through the mouth: 286 /
+(0.5 x 4.76) = 120.2 um of tracks plus 2 x 6 um of keep-out, rounded up to
+rows. The earlier estimate of about 580 nets per channel counted the tied
+pins and the shared nets once per strip. The columns are then 1,120.48 um
+(west) and 1,041.10 um (east) high, and the band is 629.66 um high over the
+west column.
+
+A channel holds only its strips' near logic: the read and address registers
+and their ties, and later the strips' clock buffers, hold cells before the
+pins, spares, diodes and decap. These are placed along their pins before
+global placement and fixed, and the rest of each channel is a placement
+blockage during global placement, lifted afterwards so that repair, hold
+cells, spares, diodes and decap can use its rows. Every other unit is placed
+timing-driven and unfenced in the open area.
 
 Clocking
 ~~~~~~~~
 
 ``clk`` drives one register tree within the kit's fanout limit of eight. The
 strips block Metal1 to Metal4 from the core edge to the spine, so the tree is
-built as seven subtrees, one for the spine and one for each channel, each
-under a tap buffer at the spine edge. The trunk joining the taps stays in the
-spine, and early regions are padded at their tap. The macros' clock pins
+built as seven subtrees, one for the open area and one for each channel, each
+under a tap buffer (the open area's at the centre of its sinks, a channel's
+at its mouth). The trunk joining the taps stays in the open area, and early
+regions are padded at their tap. The spare flip-flops are placed before the
+tree is built and are balanced with the registers. The macros' clock pins
 are driven by a small tree of their own from the clock port, with one buffer
 in each channel, for the lead given above.
 ``ring_clk`` has its own small tree for the 51 ring-domain flip-flops. In

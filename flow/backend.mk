@@ -5,13 +5,13 @@ PYTHON_EXE ?= python3
 # CLOCK TREE
 cts: $(FLOW_DIR)/cts.odb
 
-$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/detail_place.odb
+$(FLOW_DIR)/spares.odb: $(FLOW_DIR)/detail_place.odb
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/spares.odb
 
 # ROUTING
 route: $(FLOW_DIR)/detail_route.odb
 
-$(FLOW_DIR)/spares.odb: $(FLOW_DIR)/cts.odb
-$(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/spares.odb
+$(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/cts.odb
 $(FLOW_DIR)/detail_route.odb: $(FLOW_DIR)/global_route.odb
 
 # ECO ON ROUTED PARASITICS
@@ -27,7 +27,7 @@ $(FLOW_DIR)/stamps/eco_switch: FORCE
 	@mkdir -p $(@D); echo "ECO=$(ECO)" | cmp -s - $@ || echo "ECO=$(ECO)" > $@
 
 $(FLOW_DIR)/stamps/eco.sum $(FLOW_DIR)/stamps/eco_route.sum: FORCE
-	@scripts/stamp.sh $@ flow/$(basename $(notdir $@)).tcl flow/parasitics.tcl flow/extract.tcl flow/load.tcl flow/config.mk $(SDC_FILE) $(FLOW_SDC)
+	@scripts/stamp.sh $@ flow/$(basename $(notdir $@)).tcl flow/parasitics.tcl flow/extract.tcl flow/load.tcl flow/layer_rc.tcl flow/config.mk $(SDC_FILE) $(FLOW_SDC)
 
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/detail_route.odb
 $(FLOW_DIR)/eco_route.odb: $(FLOW_DIR)/eco.odb
@@ -36,7 +36,7 @@ $(FLOW_DIR)/eco_route.odb: $(FLOW_DIR)/eco.odb
 finish: $(FLOW_DIR)/final.odb
 
 $(FLOW_DIR)/stamps/fill.sum: $(FLOW_DIR)/stamps/eco_switch FORCE
-	@scripts/stamp.sh $@ flow/fill.tcl flow/parasitics.tcl flow/load.tcl flow/config.mk $(SDC_FILE) $(FLOW_SDC) $<
+	@scripts/stamp.sh $@ flow/fill.tcl flow/parasitics.tcl flow/load.tcl flow/layer_rc.tcl flow/config.mk $(SDC_FILE) $(FLOW_SDC) $<
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/stamps/fill.sum $(ROUTED_ODB)
 	mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports

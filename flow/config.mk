@@ -25,12 +25,19 @@ export CORNERS = slow fast
 export LIB_FILES = $(SLOW_LIB_FILES)
 export SYNTH_HDL_FRONTEND = slang
 export ABC_AREA = 1
+# No FSM extraction, to keep next_block in the RTL's binary code. Recoded
+# one-hot, that register has no reset and powers up in codes that the RTL
+# does not have.
+export SYNTH_ARGS = -nofsm
+# Register arrays mapped to word registers before synthesis
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/synth_memories.tcl
 
 # FLOORPLAN
-# Cell area expected after scan, tree, hold and repair: the synthesized area
-# times SYNTH_GROWTH. The plan's 0.9 mm2 was left once the first synthesis gave
-# 1.15 mm2, since at the plan's core the placed design already stood at 61%.
-export PLANNED_CELL_AREA =
+# The outline is fixed: the planned cell area is the first committed RTL's
+# synthesized area times SYNTH_GROWTH (1,171,955 um2 x 1.35), which gives the
+# core of 2,625.12 x 1,750.14 um. Leaving PLANNED_CELL_AREA empty derives it
+# from the present synthesis instead.
+export PLANNED_CELL_AREA = 1582140
 export SYNTH_GROWTH = 1.35
 export CORE_UTILIZATION = 0.56
 # Placed cells grow by the tree, hold buffers and later repair, so the placed
@@ -39,6 +46,8 @@ export UTILIZATION_WINDOW = 0.48 0.56
 export CORE_ASPECT_RATIO = 1.5
 export CORE_MARGIN = 10.08
 export MACRO_HALO = 6.0
+# Share of the horizontal tracks within a channel that its mouth nets may use
+export CHANNEL_TRACK_USAGE = 0.50
 export REMOVE_ABC_BUFFERS = 1
 export IO_WEST_PINS = s_axis_*
 export IO_EAST_PINS = rpt_*

@@ -1,5 +1,5 @@
 source flow/load.tcl
-load_stage detail_place.odb
+load_stage spares.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reports $::env(FLOW_DIR)/reports
@@ -29,13 +29,24 @@ proc arrival {pin corner} {
 }
 
 # CLOCK REGIONS
-# Each region of the core gets a tap buffer of its own at the spine edge. The
-# tree builder then builds one tree under each tap, no tree net crosses a
-# strip, and the trunk that joins the taps stays in the spine.
+# Each channel gets a tap buffer of its own at its mouth, and the open area
+# one at the centre of its sinks. The tree builder then builds one tree under
+# each tap, no tree net crosses a strip, and the trunk that joins the taps
+# stays in the open area.
 source flow/regions.tcl
 find_regions
 set core [$block getCoreArea]
-set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+
+# The spare flops are dont_touch, which would stop both the taps and the
+# tree builder from moving their clock pins, so they are released for the
+# tree and protected again after it.
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[string match spare_*_flop [$inst getName]] && [$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend spare_flops $inst
+  }
+}
 
 set clock_net [[$block findBTerm clk] getNet]
 set tap_master [[ord::get_db] findMaster sg13g2_buf_16]
@@ -62,13 +73,21 @@ foreach iterm [$clock_net getITerms] {
     lappend regions $region
     set sinks($region) 0
     set sample($region) {}
+    set sum_x($region) 0.0
+    set sum_y($region) 0.0
   }
+  set sum_x($region) [expr {$sum_x($region) + $x}]
+  set sum_y($region) [expr {$sum_y($region) + $y}]
   if {[llength $sample($region)] < 400} {
     lappend sample($region) [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   }
   $iterm disconnect
   $iterm connect $tap_net($region)
   incr sinks($region)
+}
+if {[info exists tap_net(spine)]} {
+  [$block findInst clock_tap_spine] setLocation [expr {round($sum_x(spine) / $sinks(spine))}] \
+    [expr {round($sum_y(spine) / $sinks(spine))}]
 }
 foreach region $regions {
   puts "Clock region $region: $sinks($region) sinks"
@@ -81,6 +100,37 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clust
   -distance_between_buffers 200 -repair_clock_nets \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16
 set_propagated_clock [all_clocks]
+
+# CLOCK FANOUT
+# The root buffer of a gated clock can come out over the kit's fanout limit
+# of eight (16 on the pair clock in run S1). Its loads are split by position
+# between new buffers.
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set output [get_pins [$inst getName]/X]
+  set loads {}
+  foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+    set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+    lappend loads [list [expr {[$box xMin] + [$box xMax]}] [get_full_name $pin]]
+  }
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set loads [lsort -integer -index 0 $loads]
+  set parts [expr {int(ceil([llength $loads] / 8.0))}]
+  set size [expr {int(ceil([llength $loads] / double($parts)))}]
+  for {set part 0} {$part < $parts} {incr part} {
+    set group [lrange $loads [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap load $group {lindex $load 1}] \
+      -buffer_name [$inst getName]_split_$part -net_name [$inst getName]_split_${part}_net
+  }
+  puts "[$inst getName]: [llength $loads] loads split over $parts buffers"
+}
+foreach inst $spare_flops {
+  $inst setDoNotTouch 1
+}
 detailed_placement
 estimate_parasitics -placement
 
@@ -146,20 +196,10 @@ $root setPlacementStatus PLACED
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
 set channels {}
 foreach macro $macro_pins {
-  if {[info exists channel_of($macro)]} {
-    continue
-  }
-  set members [list $macro]
-  lassign [pin_centre [$macro findITerm A_CLK]] x y
-  foreach other $macro_pins {
-    lassign [pin_centre [$other findITerm A_CLK]] other_x other_y
-    if {![info exists channel_of($other)] && $other ne $macro && ($other_x < $middle) == ($x < $middle)
-        && abs($other_y - $y) < 300 * $dbu} {
-      lappend members $other
-      set channel_of($other) 1
-    }
-  }
-  set channel_of($macro) 1
+  set region [region_of {*}[pin_centre [$macro findITerm A_CLK]]]
+  dict lappend members_of $region $macro
+}
+dict for {region members} $members_of {
   set index [llength $channels]
   set buffer [odb::dbInst_create $block $buffer_master macro_clock_channel_$index]
   set channel_net [odb::dbNet_create $block macro_clock_channel_$index]

@@ -5,34 +5,6 @@ set block [ord::get_db_block]
 # PORT BUFFERS
 buffer_ports
 
-# STRIP CROSSINGS
-# SPLIT_CROSSINGS=1 in the environment moves strip interface cells into their channel and
-# splits every net that crosses a strip at the channel mouths (run record
-# R2). The thousands of buffers that it puts at the mouths crowded them, and
-# no placement with them routed, so by default nets are left whole and the
-# repair at global route sees the detours.
-source flow/regions.tcl
-find_regions
-if {[info exists ::env(SPLIT_CROSSINGS)] && $::env(SPLIT_CROSSINGS)} {
-  source flow/split_crossings.tcl
-}
-
-# A mouth buffer that the legalizer put outside the spine defeats the split.
-proc stray_mouth_buffers {} {
-  global block
-  set count 0
-  foreach inst [$block getInsts] {
-    if {[string match crossing_* [$inst getName]]} {
-      lassign [$inst getLocation] x y
-      if {[region_of $x $y] ne "spine"} {
-        incr count
-      }
-    }
-  }
-  return $count
-}
-puts "Mouth buffers outside the spine after legalization: [stray_mouth_buffers]"
-
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design
@@ -88,6 +60,5 @@ check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
-puts "Mouth buffers outside the spine: [stray_mouth_buffers]"
 
 write_db $::env(FLOW_DIR)/detail_place.odb

@@ -14,21 +14,19 @@ if {$::env(REMOVE_ABC_BUFFERS)} {
 }
 
 # MACRO QUERY
-# Macros are found by master and by the bank in their instance names, so the
-# wrapper hierarchy above them may change freely.
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  set name [$inst getName]
-  if {$master eq "RM_IHPSG13_1P_256x64_c2_bm_bist" && [regexp {gs_a(\d)_r(\d)} $name -> antenna range]} {
-    set group_sum($antenna,$range) $inst
-  } elseif {$master eq "RM_IHPSG13_1P_256x64_c2_bm_bist" && [regexp {acc_r(\d)} $name -> range]} {
-    set hop($range) $inst
-  } elseif {$master eq "RM_IHPSG13_1P_256x32_c2_bm_bist" && [regexp {pwr_r(\d)} $name -> range]} {
-    set power($range) $inst
+source flow/regions.tcl
+set pairs [strip_pairs]
+foreach side {west east} {
+  for {set range 0} {$range < 3} {incr range} {
+    if {![dict exists $pairs ${side}_$range] || [llength [dict get $pairs ${side}_$range]] != 2} {
+      error "strip pair ${side}_$range not found"
+    }
   }
 }
-if {[array size group_sum] != 6 || [array size hop] != 3 || [array size power] != 3} {
-  error "expected 6 group-sum, 3 hop and 3 power macros, found [array size group_sum], [array size hop] and [array size power]"
+foreach inst [concat {*}[dict values $pairs]] {
+  set master [[$inst getMaster] getName]
+  regexp {(gs_a\d|acc|pwr)_r(\d)} [$inst getName] -> bank range
+  set strip($bank,$range) $inst
 }
 
 # OUTLINE
@@ -80,29 +78,59 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
-# MACRO PLACEMENT
-# Each preamble range is a pair of strips facing one east-west channel: the
-# upper strip in R0 with its pins down, the lower one in MX with its pins up.
-# Pairs stand back to back, group sums in the west column, hop and power banks
-# in the east column with the power strips against the spine.
-set wide_master [$group_sum(0,0) getMaster]
-set macro_width [expr {double([$wide_master getWidth]) / $dbu}]
-set macro_height [expr {double([$wide_master getHeight]) / $dbu}]
-set pair_height [expr {$core_height / 3.0}]
-set channel_height [expr {$pair_height - 2 * $macro_height}]
-set west_x $margin_x
-set east_x [expr {$margin_x + floor(($core_width - $macro_width) / $site_width) * $site_width}]
-puts [format "Channels %.2f um high, spine %.2f um wide" $channel_height [expr {$east_x - $margin_x - $macro_width}]]
-
-for {set range 0} {$range < 3} {incr range} {
-  set bottom [expr {(2 - $range) * $pair_height}]
-  set lower_y [expr {$margin_y + ceil($bottom / $row_height - 1e-6) * $row_height}]
-  set upper_y [expr {$margin_y + floor(($bottom + $pair_height - $macro_height) / $row_height + 1e-6) * $row_height}]
-  place_macro -macro_name [$group_sum(0,$range) getName] -location [list $west_x $upper_y] -orientation R0 -exact
-  place_macro -macro_name [$group_sum(1,$range) getName] -location [list $west_x $lower_y] -orientation MX -exact
-  place_macro -macro_name [$hop($range) getName] -location [list $east_x $upper_y] -orientation R0 -exact
-  place_macro -macro_name [$power($range) getName] -location [list $east_x $lower_y] -orientation MX -exact
+# CHANNEL HEIGHTS
+# A net leaves a channel only on the horizontal layers within the channel's
+# own height (Metal3 and Metal5), because no vertical layer crosses a strip.
+# Each channel is as high as its mouth nets need at CHANNEL_TRACK_USAGE of
+# those tracks, plus the keep-out on both pin edges.
+set tracks_per_um [expr {2 / 0.42}]
+set halo $::env(MACRO_HALO)
+foreach pair [lsort [dict keys $pairs]] {
+  set macros [dict get $pairs $pair]
+  set nets [mouth_nets $macros [near_cells $macros]]
+  set height [expr {$nets / ($::env(CHANNEL_TRACK_USAGE) * $tracks_per_um) + 2 * $halo}]
+  set channel($pair) [expr {ceil($height / $row_height) * $row_height}]
+  puts [format "Channel %s: %d mouth nets, %.2f um" $pair $nets $channel($pair)]
 }
+
+# MACRO PLACEMENT
+# Each preamble range is a pair of strips facing one channel: the upper strip
+# in R0 with its pins down, the lower one in MX with its pins up. Pairs stand
+# back to back from the south core edge, range 2 lowest. The power strips
+# stand against the east core edge, so the pocket beside each opens onto the
+# spine.
+set macro_height [expr {double([[$strip(gs_a0,0) getMaster] getHeight]) / $dbu}]
+proc strip_width {inst} {
+  expr {double([[$inst getMaster] getWidth]) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+proc on_row {y} {
+  global margin_y row_height
+  expr {$margin_y + ceil(($y - $margin_y) / $row_height - 1e-6) * $row_height}
+}
+proc on_site {x} {
+  global site_width
+  expr {floor($x / $site_width + 1e-6) * $site_width}
+}
+set core_x1 [expr {$margin_x + $core_width}]
+set x(gs_a0) $margin_x
+set x(gs_a1) $margin_x
+set x(acc) [on_site [expr {$core_x1 - [strip_width $strip(acc,0)]}]]
+set x(pwr) [on_site [expr {$core_x1 - [strip_width $strip(pwr,0)]}]]
+foreach {side upper lower} {west gs_a0 gs_a1 east acc pwr} {
+  set y $margin_y
+  foreach range {2 1 0} {
+    set lower_y [on_row $y]
+    set upper_y [on_row [expr {$lower_y + $macro_height + $channel(${side}_$range)}]]
+    place_macro -macro_name [$strip($lower,$range) getName] -location [list $x($lower) $lower_y] -orientation MX -exact
+    place_macro -macro_name [$strip($upper,$range) getName] -location [list $x($upper) $upper_y] -orientation R0 -exact
+    set y [expr {$upper_y + $macro_height}]
+  }
+  set column_top($side) $y
+}
+set band_y0 [expr {max($column_top(west), $column_top(east))}]
+puts [format "Columns %.2f um (west) and %.2f um (east) high, band %.2f um, spine %.2f um wide" \
+  [expr {$column_top(west) - $margin_y}] [expr {$column_top(east) - $margin_y}] \
+  [expr {$margin_y + $core_height - $band_y0}] [expr {$x(acc) - $margin_x - [strip_width $strip(gs_a0,0)]}]]
 
 # KEEP-OUTS
 # Rows are cut a narrow halo around every strip. It keeps cells off the pin
@@ -149,18 +177,19 @@ proc box_um {inst side} {
   expr {double([$box $side]) / [[ord::get_db_block] getDbUnitsPerMicron]}
 }
 
-set halo $::env(MACRO_HALO)
+# Every port lies on the band: the stream at its west end, the reports at its
+# east end, and clocks, resets, the ring and test on the north edge over the
+# spine.
+set core_y1 [expr {$margin_y + $core_height}]
 set stream_pins [list s_axis_tvalid s_axis_tready {*}[bus s_axis_tuser 16] {*}[bus s_axis_tdata 32]]
-place_edge_pins west Metal3 [lreverse $stream_pins] \
-  [expr {[box_um $group_sum(1,1) yMax] + $halo}] [expr {[box_um $group_sum(0,1) yMin] - $halo}]
+place_edge_pins west Metal3 [lreverse $stream_pins] [expr {$column_top(west) + $halo}] [expr {$core_y1 - $halo}]
 
 set report_pins [list rpt_valid rpt_ready {*}[bus rpt_data 64]]
-place_edge_pins east Metal3 [lreverse $report_pins] \
-  [expr {[box_um $power(1) yMax] + $halo}] [expr {[box_um $hop(1) yMin] - $halo}]
+place_edge_pins east Metal3 [lreverse $report_pins] [expr {$column_top(east) + $halo}] [expr {$core_y1 - $halo}]
 
 set north_pins [list ring_rx_frame {*}[bus ring_rx_data 8] ring_tx_frame {*}[bus ring_tx_data 8] \
   ring_rst_n ring_clk clk rst_n test_mode scan_en {*}[bus scan_in 9 0] {*}[bus scan_out 9 0]]
 place_edge_pins north Metal2 $north_pins \
-  [expr {[box_um $group_sum(0,0) xMax] + $halo}] [expr {[box_um $hop(0) xMin] - $halo}]
+  [expr {[box_um $strip(gs_a0,0) xMax] + $halo}] [expr {[box_um $strip(acc,0) xMin] - $halo}]
 
 write_db $::env(FLOW_DIR)/floorplan.odb

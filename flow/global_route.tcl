@@ -1,6 +1,6 @@
 source flow/load.tcl
 set ::clock_tree_built 1
-load_stage spares.odb
+load_stage cts.odb
 set reports $::env(FLOW_DIR)/reports
 
 # ROUTING RESOURCES
@@ -51,30 +51,6 @@ global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
 
-# Chains of rebuffer cells that the repair strings on side branches are taken
-# out again, and sizing alone finishes the repair. The list is checked first,
-# since remove_buffers with no instances strips every buffer.
-set chained {}
-foreach inst [$block getInsts] {
-  if {![string match rebuffer* [$inst getName]]} {
-    continue
-  }
-  set neighbours {}
-  foreach iterm [concat [[[$inst findITerm A] getNet] getITerms] [[[$inst findITerm X] getNet] getITerms]] {
-    if {[$iterm getInst] ne $inst} {
-      lappend neighbours [[$iterm getInst] getName]
-    }
-  }
-  if {[llength [lsearch -all -glob $neighbours rebuffer*]]} {
-    lappend chained [$inst getName]
-  }
-}
-puts "Removing [llength $chained] chained rebuffer cells"
-if {[llength $chained]} {
-  remove_buffers {*}$chained
-  estimate_parasitics -global_routing
-  repair_timing -setup -repair_tns 100 -skip_buffer_removal -skip_buffering
-}
 write_db $::env(FLOW_DIR)/global_route_setup.odb
 
 repair_timing -hold -hold_margin 0.04

@@ -1,6 +1,5 @@
 source flow/load.tcl
-set ::clock_tree_built 1
-load_stage cts.odb
+load_stage detail_place.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -33,7 +32,8 @@ foreach inst [lmap entry $columns(east) {lindex $entry 1}] {
 }
 
 # GROUP SITES
-# Two rows in every channel, 60 um inside the pin edges, and a row in the
+# Two rows in every channel, 60 um inside the pin edges (one row along the
+# middle of a channel under 240 um), and a row in the
 # pocket beside each narrow strip, all at a pitch of 200 um at most. Spine
 # columns stand 100 um inside its edges with more between them at the same
 # pitch.
@@ -61,7 +61,11 @@ foreach side {west east} {
   set strips [lmap entry [lsort -real -index 0 $columns($side)] {lindex $entry 1}]
   foreach lower [lrange $strips 0 end-1] upper [lrange $strips 1 end] {
     if {[$lower getOrient] eq "MX" && [$upper getOrient] eq "R0"} {
-      foreach y [list [expr {[edge $lower yMax] + $inset}] [expr {[edge $upper yMin] - $inset}]] {
+      set rows [list [expr {[edge $lower yMax] + $inset}] [expr {[edge $upper yMin] - $inset}]]
+      if {[edge $upper yMin] - [edge $lower yMax] < 4 * $inset} {
+        set rows [list [expr {([edge $lower yMax] + [edge $upper yMin]) / 2}]]
+      }
+      foreach y $rows {
         foreach x [spread $x0 $x1 $pitch] {
           lappend sites [list $x $y channel]
         }
@@ -82,6 +86,12 @@ foreach side {west east} {
     }
   }
 }
+set column_top $core_y0
+foreach side {west east} {
+  foreach entry $columns($side) {
+    set column_top [expr {max($column_top, [edge [lindex $entry 1] yMax])}]
+  }
+}
 set spine_columns [expr {int(ceil(($spine_x1 - $spine_x0 - 200.0) / $pitch)) + 1}]
 for {set column 0} {$column < $spine_columns} {incr column} {
   set x [expr {$spine_x0 + 100.0 + $column * ($spine_x1 - $spine_x0 - 200.0) / ($spine_columns - 1)}]
@@ -89,10 +99,18 @@ for {set column 0} {$column < $spine_columns} {incr column} {
     lappend sites [list $x $y spine]
   }
 }
+foreach {x0 x1} [list $core_x0 $spine_x0 $spine_x1 $core_x1] {
+  foreach x [spread $x0 $x1 $pitch] {
+    foreach y [spread $column_top $core_y1 $pitch] {
+      lappend sites [list $x $y band]
+    }
+  }
+}
 
 # SPARE GROUPS
-# Every logic input is tied low, the flop's reset too. The flop's clock comes
-# from a leaf of the register tree later, so that it stays a clocked register.
+# Every logic input is tied low, the flop's reset too. The flops go on the
+# clock before the tree is built, so that they are balanced with the
+# registers.
 set group_cells {
   nand2_0 sg13g2_nand2_1 nand2_1 sg13g2_nand2_1 nor2_0 sg13g2_nor2_1 nor2_1 sg13g2_nor2_1
   inv_0 sg13g2_inv_1 inv_1 sg13g2_inv_1 mux2 sg13g2_mux2_1 flop sg13g2_sdfrbpq_1
@@ -195,47 +213,13 @@ while {$worst > 150.0} {
 }
 
 # SPARE FLOP CLOCKS
-# Each spare flop joins the nearest leaf net of the ungated register tree that
-# has room under the fanout limit of 8.
-set leaves {}
-set pending [list [[$block findBTerm clk] getNet]]
-while {[llength $pending]} {
-  set pending [lassign $pending net]
-  if {$net eq "NULL"} {
-    continue
-  }
-  set registers 0
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[$iterm isInputSignal] && [string match sg13g2_buf_* $master]} {
-      lappend pending [[$inst findITerm X] getNet]
-    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match sg13g2_sdf* $master]} {
-      incr registers
+set clock_net [[$block findBTerm clk] getNet]
+foreach group [array names groups] {
+  foreach inst $groups($group) {
+    if {[string match *_flop [$inst getName]]} {
+      [$inst findITerm CLK] connect $clock_net
     }
   }
-  if {$registers > 0 && [llength [$net getITerms]] < 8} {
-    lappend leaves $net
-  }
-}
-foreach group [lsort -integer [array names groups]] {
-  set flop [lsearch -inline -glob [lmap inst $groups($group) {$inst getName}] *_flop]
-  set flop [$block findInst $flop]
-  lassign [$flop getLocation] x y
-  set nearest ""
-  set best 1e12
-  foreach net $leaves {
-    if {[llength [$net getITerms]] >= 8} {
-      continue
-    }
-    lassign [[[$net getFirstOutput] getInst] getLocation] dx dy
-    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-    if {$distance < $best} {
-      set best $distance
-      set nearest $net
-    }
-  }
-  [$flop findITerm CLK] connect $nearest
 }
 
 # PROTECTION

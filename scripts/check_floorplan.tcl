@@ -110,6 +110,110 @@ foreach inst [expr {$legal ? [$block getInsts] : {}}] {
   }
 }
 
+# Registers that reach a strip pin through buffers or inverters that repair
+# put in (the read and write enables) count as the strips' registers too.
+proc buffered_registers {macros} {
+  set found [dict create]
+  foreach macro $macros {
+    foreach iterm [strip_signal_iterms $macro] {
+      set nets [list [$iterm getNet]]
+      for {set level 0} {$level < 4 && [llength $nets]} {incr level} {
+        set next {}
+        foreach net $nets {
+          foreach other [$net getITerms] {
+            set inst [$other getInst]
+            set master [[$inst getMaster] getName]
+            if {![$other isOutputSignal]} {
+              continue
+            }
+            if {[string match sg13g2_*df* $master]} {
+              dict set found [$inst getName] 1
+            } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+              lappend next [[$inst findITerm A] getNet]
+            }
+          }
+        }
+        set nets $next
+      }
+    }
+  }
+  return $found
+}
+
+# STRIP COLUMNS
+# Each pair faces its channel (upper strip R0, lower MX), the columns stand
+# on the south core edge, and the power strips against the east one.
+source flow/regions.tcl
+find_regions
+set row_um [expr {double($row_height) / $dbu}]
+set tracks_per_um [expr {2 / 0.42}]
+set pairs [strip_pairs]
+if {[dict size $pairs] != 6} {
+  fail "[dict size $pairs] strip pairs found, 6 expected"
+}
+foreach side {west east} {
+  set lowest [$core yMax]
+  dict for {pair macros} $pairs {
+    if {[string match ${side}_* $pair]} {
+      foreach inst $macros {
+        set lowest [expr {min($lowest, [[$inst getBBox] yMin])}]
+      }
+    }
+  }
+  if {$lowest != [$core yMin]} {
+    fail "the $side column starts [um [expr {$lowest - [$core yMin]}]] um above the south core edge"
+  }
+}
+dict for {pair macros} $pairs {
+  lassign [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $macros] lower upper
+  if {[$lower getOrient] ne "MX" || [$upper getOrient] ne "R0"} {
+    fail "pair $pair is [$lower getOrient] under [$upper getOrient], MX under R0 planned"
+  }
+  foreach inst $macros {
+    if {[string match *pwr* [$inst getName]] && [$core xMax] - [[$inst getBBox] xMax] >= $site_width} {
+      fail "[$inst getName] stands [um [expr {[$core xMax] - [[$inst getBBox] xMax]}]] um off the east core edge"
+    }
+  }
+
+  # A channel may carry its mouth nets on ten points more of its horizontal
+  # tracks than the floorplan's share, for the cells that repair adds.
+  set usage_limit [expr {$::env(CHANNEL_TRACK_USAGE) + 0.10}]
+  set y0 [expr {[[$lower getBBox] yMax] + $halo}]
+  set y1 [expr {[[$upper getBBox] yMin] - $halo}]
+  set x0 [expr {min([[$lower getBBox] xMin], [[$upper getBBox] xMin])}]
+  set x1 [expr {max([[$lower getBBox] xMax], [[$upper getBBox] xMax])}]
+  set near [near_cells $macros]
+  set nets [mouth_nets $macros $near]
+  set usage [expr {$nets / ($tracks_per_um * double($y1 - $y0) / $dbu)}]
+  puts [format "Channel %s: %.2f um between keep-outs, %d mouth nets, %.0f%% of its horizontal tracks" \
+    $pair [um [expr {$y1 - $y0}]] $nets [expr {100 * $usage}]]
+  if {$usage > $usage_limit} {
+    fail [format "channel %s carries %d mouth nets on %.0f%% of its tracks" $pair $nets [expr {100 * $usage}]]
+  }
+
+  # A channel holds only its strips' near logic and registers, buffers and
+  # inverters (tree, repair and hold), delay cells, ties, spares, diodes,
+  # decap and fill.
+  set allowed [dict merge [channel_allowed $macros] [buffered_registers $macros]]
+  set strays 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced] || [dict exists $allowed [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {$x < $x0 || $x >= $x1 || $y < $y0 || $y >= $y1 || [channel_kind $inst]} {
+      continue
+    }
+    incr strays
+    if {$strays <= 5} {
+      fail "[$inst getName] ([[$inst getMaster] getName]) stands in channel $pair and is not its strips' near logic"
+    }
+  }
+  if {$strays > 5} {
+    fail "[expr {$strays - 5}] more cells stand in channel $pair"
+  }
+}
+
 # PIN SIDES
 # Every signal port matches exactly one side's patterns and sits on that side.
 proc side_of {bterm} {
@@ -147,6 +251,11 @@ foreach bterm [$block getBTerms] {
     fail "$name is planned on [expr {[llength $planned] ? [join $planned { and }] : {no side}}]"
   } elseif {$actual ne $planned} {
     fail "$name is on the $actual edge, planned $planned"
+  } elseif {$actual in {west east}} {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    if {[$box yMin] < $column_top($actual)} {
+      fail "$name on the $actual edge faces a strip, [um [expr {$column_top($actual) - [$box yMin]}]] um under the band"
+    }
   }
   foreach pin [$bterm getBPins] {
     foreach box [$pin getBoxes] {
