@@ -21,6 +21,13 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# The fault run binds a stuck-at cell into the kit's SRAM model, which reaches
+# inside the design, so it stays out of the main bench and its netlist runs.
+[[extra_bench]]
+top = "solent_prd_tb"
+files = ["tb/solent_prd_tb.sv", "tb/sram_fault.sv"]
+plusargs = ["+test=bist_fault +fault_macros=810"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -817,6 +817,7 @@ module solent_prd_tb;
   longint bist_request_cycle = -1;
   int     bist_latency = 6;               // clk cycles from B2 to s_axis_tready falling, measured in the BIST run
   longint bist_window_violation = -1;
+  logic [11:0] planted_faults = '0;       // macros with a stuck-at cell from tb/sram_fault.sv
 
   // s_axis_tready must stay low from shortly after the start until shortly before the earliest end.
   task automatic watch_bist_window(longint request);
@@ -935,10 +936,10 @@ module solent_prd_tb;
       return;
     end
     ran = 1'b1;
-    if (value != 8'h02)
-      fail($sformatf("%s: BIST_CTRL %02h after BIST, expected 02 (done, no fail)", label, value));
-    ring_read_checked(BIST_FAIL_LO, 8'h00, stream_generation);
-    ring_read_checked(BIST_FAIL_HI, 8'h00, stream_generation);
+    if (value != {5'd0, |planted_faults, 2'b10})
+      fail($sformatf("%s: BIST_CTRL %02h after BIST, expected %02h", label, value, {5'd0, |planted_faults, 2'b10}));
+    ring_read_checked(BIST_FAIL_LO, planted_faults[7:0], stream_generation);
+    ring_read_checked(BIST_FAIL_HI, {4'd0, planted_faults[11:8]}, stream_generation);
     if (stop_cycle < BIST_CYCLES)
       fail($sformatf("%s: BIST done %0d cycles after its request, under %0d", label, stop_cycle, BIST_CYCLES));
     if (running_cycle > BIST_CYCLES_MAX)
@@ -946,8 +947,8 @@ module solent_prd_tb;
                      BIST_CYCLES_MAX));
     if (bist_window_violation >= 0)
       fail($sformatf("%s: s_axis_tready high %0d cycles after the BIST request", label, bist_window_violation));
-    $display("%t  %s: BIST ran and passed, running at %0d and done at %0d cycles after its request", $realtime, label,
-             running_cycle, stop_cycle);
+    $display("%t  %s: BIST ran with fail flags %03h expected, running at %0d and done at %0d cycles after its request",
+             $realtime, label, planted_faults, running_cycle, stop_cycle);
   endtask
 
   // TESTS
@@ -1094,6 +1095,20 @@ module solent_prd_tb;
                        delay));
       last_beat_delay = NO_BIST;
     end
+  endtask
+
+  // The stuck-at cells come from tb/sram_fault.sv, which only the fault bench binds in, so this run fails without it.
+  task automatic test_bist_fault();
+    bit ran;
+    if (!$value$plusargs("fault_macros=%h", planted_faults) || planted_faults == '0) begin
+      fail("bist_fault: no macro named by +fault_macros");
+      return;
+    end
+    clock_step();
+    send_bist_start();
+    finish_bist(NO_BIST, ran);
+    if (!ran)
+      fail("bist_fault: BIST did not run on an idle core");
   endtask
 
   task automatic test_ring();
@@ -1599,6 +1614,7 @@ module solent_prd_tb;
     case (test_name)
       "workload": test_workload();
       "bist": test_bist();
+      "bist_fault": test_bist_fault();
       "ring": test_ring();
       "resets": test_resets();
       "backpressure": run_case("random", 30, 30, NO_BIST);
