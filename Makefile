@@ -90,9 +90,11 @@ test:
 # SIGN-OFF
 # The full run, the BIST run's power for the decap rule, and the project's own
 # layout and scan checks. Every step runs, and the target fails if any did.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff: $(FLOW_DIR)/final.gds
 	status=0; \
-	signoff run signoff/solent_prd.toml -j 8 || status=1; \
+	signoff run signoff/solent_prd.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/solent_prd_bist.toml --only power,ir -j 8 || status=1; \
 	$(MAKE) check-layout check-scan check-reset || status=1; \
 	exit $$status

@@ -205,3 +205,49 @@ Layout findings
        routed parasitics (-0.829 ns at global route against -0.145 ns on
        the estimate), so the finding stays open.
      - run records R1 to R4
+
+Review of the revised floorplan
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 7 33 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F-1
+     - About 580 nets leave channel W1 through its mouth, and no vertical
+       layer crosses a strip, so only the horizontal tracks within the
+       channel's own height serve them. A 140 um channel runs at about 87%.
+     - high
+     - The nets are counted from the netlist at the floorplan stage, and
+       each channel is as high as its mouth nets need at half of its
+       horizontal tracks plus the keep-out. Tied pins and nets shared by
+       both strips of a pair leave 286 nets per west mouth (132.30 um) and
+       222 per east mouth (105.84 um). At 60% (113.40 um) the first global
+       route still had 66 overflow after 50 passes, all at the W1 mouth; at
+       half it converged with no overflow. On that route the guides cross
+       the W1 mouth 275 times on Metal3 and 256 times on Metal5, 83% of
+       those tracks, where a net with guides on both layers counts on
+       each. The netlist count is the lower bound, and the route still
+       fits. Resolved.
+     - the floorplan check (mouth nets against the tracks of each channel);
+       ``make mouth-usage`` on the first global route, run record R7
+   * - F-2
+     - The lanes, peak stage and report queue hold about 46% of the cells.
+       Packed at the band's east end they would stand at 90% to 130%
+       density while the west half sat near 25%.
+     - medium
+     - Placement is timing-driven and unfenced in the open area, which the
+       band and the spine form together. The placed unit map shows the
+       ingress at the band's west end, the hop scheduler and configuration
+       north-west, the group combiner at the west mouths, the pair-product
+       engine in the spine between the columns, search control and the
+       lanes in the middle of the spine, and the peak stage and report
+       queue at the band's east end by the report pins. Local densities
+       per unit lie between 45% and 64%, so no region guide was added.
+       Resolved.
+     - ``make unit-map`` on the placed database, run record R7

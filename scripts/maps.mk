@@ -4,7 +4,7 @@
 SPARE_MAP_DB ?= $(FLOW_DIR)/final.odb
 draw_map = klayout -b -r flow/unit_map.py -rd input=$(1) -rd output=$(2) -rd width=$(3)
 
-.PHONY: unit-map spare-map spare-map-bad
+.PHONY: unit-map spare-map spare-map-bad mouth-usage mouth-usage-bad
 
 UNIT_MAP = $(addprefix $(FLOW_DIR)/reports/,units.png units_small.png units.rpt)
 
@@ -15,6 +15,16 @@ $(UNIT_MAP) &: $(FLOW_DIR)/detail_place.odb flow/unit_map.tcl flow/unit_map.py
 	MAP_DB=$< $(OPENROAD) -log $(FLOW_DIR)/logs/unit_map.log flow/unit_map.tcl
 	$(call draw_map,$(FLOW_DIR)/reports/units.map,$(FLOW_DIR)/reports/units.png,1600)
 	$(call draw_map,$(FLOW_DIR)/reports/units.map,$(FLOW_DIR)/reports/units_small.png,800)
+
+# Nets through each channel mouth per layer, from the global route's guides
+mouth-usage: $(FLOW_DIR)/global_route.odb scripts/mouth_usage.tcl
+	mkdir -p $(FLOW_DIR)/reports
+	CHECK_DB=$< $(OPENROAD) scripts/mouth_usage.tcl | tee $(FLOW_DIR)/reports/mouth_usage.rpt
+
+# Expected to fail: the tree database has no route guides.
+mouth-usage-bad: $(FLOW_DIR)/cts.odb
+	mkdir -p $(CHECK_WORK)
+	$(call expect_fail,CHECK_DB=$< $(OPENROAD) scripts/mouth_usage.tcl,mouth_usage_bad,no route guides)
 
 # The picture is drawn even when the check fails, to show where coverage is lost.
 spare-map:
