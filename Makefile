@@ -96,7 +96,7 @@ signoff: $(FLOW_DIR)/final.gds
 	status=0; \
 	signoff run signoff/solent_prd.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/solent_prd_bist.toml --only power,ir -j 8 || status=1; \
-	$(MAKE) check-layout check-scan check-reset || status=1; \
+	$(MAKE) -k check-layout check-scan check-reset || status=1; \
 	exit $$status
 
 include flow/backend.mk

@@ -117,8 +117,13 @@ First review
        since that extraction carried no wire capacitance (run record R6).
        Sign-off (S1) reads hold met at slow and -0.038 ns at fast, 14
        endpoints; the five that its report lists are register inputs, not
-       strip pins (the other nine were not read). The ECO stage of R6
-       repairs hold on routed parasitics; its result is in R6.
+       strip pins (the other nine were not read). On the rebuilt
+       floorplan (run record R7) the strips lead by 0.80 to 0.89 ns at slow
+       after the tree, and sign-off (S2) reads hold at the strip inputs
+       -0.155 ns at slow, on the BIST data inputs of ``u_acc_r1`` from
+       ``u_mbist.bist_data``, and met at fast, where the worst misses are
+       register inputs. The ECO of R7 met hold on its own extraction but
+       lost setup, so it is not used. Open.
 
 Second review
 -------------
@@ -203,8 +208,14 @@ Layout findings
        adjustments 0.3, 0.2 and 0.1, with the clock nets at the default
        rule, converges with no overflow. The detour still costs setup on
        routed parasitics (-0.829 ns at global route against -0.145 ns on
-       the estimate), so the finding stays open.
-     - run records R1 to R4
+       the estimate), so the finding stays open. The rebuilt floorplan
+       of R7 puts the columns on the south edge with short channels and
+       one open band on the north edge, and blocks the channels to all
+       but the strips' near logic during placement. Setup on sign-off's
+       extraction went from -2.493 ns at 1,414 endpoints (S1) to -0.993
+       ns at 9 (S2). Resolved for the floorplan; the remaining misses
+       are listed under the sign-off items.
+     - run records R1 to R4 and R7
 
 Review of the revised floorplan
 -------------------------------

@@ -8,8 +8,8 @@ TopMetal2 taps. Everything below is what the chip needs from the block and
 what it must give it. The views are built from the final database by
 ``make views`` (section Views).
 
-The block is not yet signed off. The latest full sign-off run (S1, run record
-R5) fails setup at the slow corner inside the block (-2.493 ns) among other
+The block is not yet signed off. The latest full sign-off run (S2, run record
+R7) fails setup at the slow corner inside the block (-0.993 ns) among other
 items, and the README lists them all. Figures below name the run that made
 them, and a figure that no run has made yet says so.
 
@@ -99,10 +99,10 @@ Pins
 ----
 
 The table below is generated from the final database by ``make
-pin-table``, because the floorplan is being revised and the pins will move.
-Every port then lies on the open band across the north of the core, with the
-stream pins at its west end, the report pins at its east end, and clocks,
-resets, ring and test pins on the north edge over the spine. The generated
+pin-table`` (run D2). Every port lies on the open band across the north of
+the core, with the stream pins at its west end, the report pins at its east
+end, and clocks, resets, ring and test pins on the north edge over the
+spine. The generated
 table is the reference, and ``make check-views`` fails when it no longer
 matches the database.
 
@@ -130,7 +130,7 @@ Clocks
 
 Both clocks have their trees inside the block. The insertion delay from the
 clock pin to the registers is given below from the tree stage's report of run
-C4 (placement parasitics, before the spare cells). The routed figures of the
+C5 (placement parasitics, spare cells in). The routed figures of the
 final database are not yet taken from a recorded run.
 
 .. list-table:: Register insertion delay
@@ -143,24 +143,24 @@ final database are not yet taken from a recorded run.
      - run
    * - clk
      - slow
-     - 3.006 ns
-     - 2.733 to 3.299 ns
-     - C4
+     - 4.256 ns
+     - 4.020 to 4.419 ns
+     - C5
    * - clk
      - fast
-     - 1.479 ns
-     - 1.379 to 1.655 ns
-     - C4
+     - 1.810 ns
+     - 1.661 to 1.906 ns
+     - C5
    * - ring_clk
      - slow
-     - 0.445 ns
-     - 0.434 to 0.454 ns
-     - C4
+     - 0.416 ns
+     - 0.412 to 0.419 ns
+     - C5
    * - ring_clk
      - fast
-     - 0.213 ns
-     - 0.197 to 0.223 ns
-     - C4
+     - 0.167 ns
+     - 0.164 to 0.170 ns
+     - C5
    * - clk, ring_clk
      - slow, typical, fast, routed
      - to be filled from the final run
@@ -168,9 +168,9 @@ final database are not yet taken from a recorded run.
      - none yet
 
 The twelve SRAM strips take ``clk`` from a small tree of their own that runs
-ahead of the register tree, so that their input hold is met. In C4 the
-strips' clock pins are 0.624 to 0.744 ns ahead of the register mean at slow
-and 0.407 to 0.466 ns ahead at fast. This is set inside the block and needs
+ahead of the register tree, so that their input hold is met. In C5 the
+strips' clock pins are 0.804 to 0.890 ns ahead of the register mean at slow
+and 0.451 to 0.490 ns ahead at fast. This is set inside the block and needs
 nothing from the chip.
 
 The chip's clock tree should treat ``clk`` and ``ring_clk`` of the block as
@@ -236,24 +236,24 @@ ideal supply at the taps, is smaller:
      - drop
      - run
    * - search workload
-     - 97.2 mW
-     - 1.05%
-     - S1
+     - 101.6 mW
+     - 1.14% (13.7 mV)
+     - S2
    * - BIST
-     - 97.1 mW
-     - 1.06% (12.7 mV)
-     - S1 (BIST configuration)
+     - 102.9 mW
+     - 1.16% (13.9 mV)
+     - S2 (BIST configuration)
    * - BIST, the larger, at 1.25 times and scaled linearly
-     - 121.4 mW
-     - 1.33% (15.9 mV)
-     - derived from S1
+     - 128.6 mW
+     - 1.45% (17.4 mV)
+     - derived from S2
 
-The block therefore takes 1.33% of the chip's 2%, and the chip's grid may
-drop at most the remaining 0.67% or so (8.1 mV at 1.2 V) between its supply
-and the taps at 1.25 times the peak power. The peak supply current of the block is
-81.0 mA (S1's workload power at 1.2 V, run record R5). How it divides among
-the taps has not been computed. The locked block limit has not been changed
-to match this split, and that needs agreement with the chip team.
+The block therefore takes 1.45% of the chip's 2%, and the chip's grid may
+drop at most the remaining 0.55% or so (6.6 mV at 1.2 V) between its supply
+and the taps at 1.25 times the peak power. The peak supply current of the
+block is 85.8 mA (S2's BIST power at 1.2 V, run record R7). How it divides
+among the taps has not been computed. The locked block limit has not been
+changed to match this split, and that needs agreement with the chip team.
 
 Routing over the block
 ----------------------
@@ -308,11 +308,11 @@ functional ports are bounded to one shift period with no hold check.
    * - 0 to 7
      - clk
      - 1,368 or 1,369 each
-     - S1 (run record R5), ``make check-scan``
+     - D2 (run record R7), ``make check-scan``
    * - 8
      - ring_clk
      - 51
-     - S1 (run record R5), ``make check-scan``
+     - D2 (run record R7), ``make check-scan``
 
 Chains are stitched by location after placement, so the lengths of chains 0
 to 7 can change by a few flip-flops with each layout. Only the two modes in
@@ -365,7 +365,7 @@ The procedure is as follows.
 While BIST runs, ``s_axis_tready`` is low from one cycle before the first
 macro's BIST enable rises to one cycle after the last falls, and beats
 offered then are not taken. BIST draws about the same power as the search
-workload (97.1 mW against 97.2 mW in S1).
+workload (102.9 mW against 101.6 mW in S2).
 
 Views
 -----

@@ -24,3 +24,12 @@ c4,2026-12-24,b3ffe1a,spares,-0.145,-0.23,0.027,,,1575549
 g1,2026-12-24,b3ffe1a,global_route,-0.829,-100.88,-0.026,0,,
 s1,2026-12-24,c372616,signoff,-2.493,-584.6,-0.038,0,,1605592
 e1,2026-12-24,4721862,eco_route,,,,,5102,
+p14,2026-12-25,c6f1a44,detail_place,0.04,0.00,,,,1417398
+c5,2026-12-25,c6f1a44,cts,0.002,0.00,0.025,,,
+g2,2026-12-25,c6f1a44,global_route,-0.425,-6.17,0.035,0,,1609796
+d2,2026-12-25,c6f1a44,detail_route,-0.993,-2.83,-0.155,,0,
+p15,2026-12-25,c6f1a44+,detail_place,0.01,0.00,,,,
+c6,2026-12-25,c6f1a44+,cts,-0.034,-0.03,0.028,,,
+g3,2026-12-25,c6f1a44+,global_route,,,,66,,
+s2,2026-12-25,c42dd89,signoff,-0.993,-2.83,-0.155,0,0,1611000
+e2,2026-12-25,c42dd89,eco_route,-3.449,-68.75,0.037,,0,

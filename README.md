@@ -9,49 +9,59 @@ a 64-bit valid/ready port. Per-cell configuration arrives over an 8-bit
 register ring on its own clock. The block is one flat macro, `solent_prd`,
 in IHP SG13G2 at 140 MHz, with twelve single-port SRAMs.
 
-![routed and filled layout, run S1](runs/routed.png)
+![routed and filled layout, run D2](runs/routed.png)
 
-**Status: not signed off.** The RTL is frozen. The design is placed, its
-clock tree built, routed with no violation left by the router, filled and
-streamed to GDS, and the first full sign-off run (S1) has been made on it.
-Its verdict is SIGNOFF FAIL; every failing item stands in `signoff/pending`
-with its figure. The largest misses are setup at the slow corner (-2.49 ns
-on sign-off's maximum RC), slew and capacitance on long nets that detour
-round the strips, hold at the fast corner (-0.038 ns, 14 endpoints) and 62
-antenna nets. An ECO stage on routed parasitics can sit between detailed
-routing and fill (`make ECO=1`, run record R6), but its first run (E1) did
-not converge in detailed routing, so it is off by default and S1 is still
-the last full sign-off run. Open items are
-listed below.
+**Status: not signed off.** The RTL is frozen. The floorplan was rebuilt
+round the data flow (run record R7): the strip columns stand on the south
+edge with channels sized from their mouth nets, and one open band along the
+north edge holds every port. The design is placed, its clock tree built,
+routed with no violation left by the router, filled and streamed, and the
+second full sign-off run (S2) has been made on it with `--record`. Its
+verdict is SIGNOFF FAIL; every failing item stands in `signoff/pending` with
+its figure. Setup at the slow corner misses by 0.993 ns at 9 of 23,929
+endpoints (S1: -2.493 ns at 1,414), hold misses by up to 0.155 ns at the
+BIST data inputs of one strip and by about 0.1 ns at a few register and scan
+inputs, 58 pins miss the slew limit and 16 the capacitance limit, 15 clock
+pins miss the clock slew limit (the worst behind the BIST clock gate), and 9
+nets break the antenna rule. Structure, crossings, the RTL register match,
+DRC with the density rules, LVS, power, IR drop, mutants and coverage pass.
+Of the project's own checks on the final database, utilization, taps, decap,
+spares, scan shift and the four-state reset pass, and the clock tree check
+fails, because the strips lead the registers by 0.82 to 0.87 ns at fast,
+outside its window of 0.24 to 0.76 ns. The ECO stage on routed parasitics
+was tried on this database (E2) and made setup worse, so it is off.
 
 ## Targets and results
 
 Figures name the run that made them. Runs are recorded in `runs/runs.csv`
-with a note for each in `runs/`. P13, C4 and G1 are placement, clock tree
-and global route at b3ffe1a (run record R4); S1 is the full sign-off run
-on the routed, filled database of that flow (run record R5).
+with a note for each in `runs/`. P14, C5, G2 and D2 are placement, clock
+tree and spares, global route and detailed route at c6f1a44 (run record
+R7); S2 is the full sign-off run on the filled database of D2, at c42dd89.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, slow corner (1.08 V, 125 C) | 7.14 ns, setup uncertainty 0.2 ns, 5% OCV | setup WNS -2.493 ns, 1,414 of 23,932 endpoints miss (sign-off, maximum RC); the flow's extraction through a SPEF reads the same on that database | S1, R6 |
-| hold | met, uncertainty 0.05 ns | -0.038 ns at fast, 14 endpoints (sign-off); met at slow | S1 |
-| register-ring clock | 25 MHz, asynchronous | constrained; sdc, constrained and exceptions pass | S1 |
-| scan shift | 20 MHz, own mode | nine chains (8 x 1,368 or 1,369 on clk, 51 on ring_clk) shift through in simulation | `make check-scan`, CI |
-| reset | no control output unknown after reset | four-state run passes on the stitched netlist | `make check-reset`, CI |
-| clock tree | one register tree, strips about 1.0 ns ahead at slow | register spread 0.55 ns slow (p1 to p99 0.40 ns), strips 0.65 to 0.75 ns ahead at slow, 0.45 to 0.48 ns at fast (placement estimate); sign-off's clock slew misses at 7 spare-flop pins at typical | C4, S1 |
-| port budgets | stream 3.2 ns, report 3.6 ns, ring 16 ns | in the SDC from the mean clock arrival; sdc passes | S1 |
-| search bound | all reports within 70,000 cycles | 64,679 cycles at 3 lanes | bench `+test=workload` |
-| coverage | 90% of lines and branches | coverage passes (6 of 6 items), three written exclusions | S1 |
-| mutants | 26 of 30, 14 of 20 in control | mutants passes | S1 |
-| size | about 32,000 cells (locked limit 64,000) | 70,914 logic cells at 3 lanes; size passes against the locked limit | P4 synthesis, S1 |
-| outline | 1.5:1, 56% utilization when routed | core 2,625.12 x 1,750.14 um (4.59 mm2), 55.8% after the tree and spares, 56% routed | C4, G1 |
-| spares | every cell within 150 um of a group | 109 groups, every cell within 150 um | C4, `make check-spares` |
-| supply taps | five per rail on TopMetal2 | five per rail, on the straps; grid passes | C4, S1 |
-| routing | Metal1 to Metal5 signals, no overflow | global route converges with no overflow; the router ends with no violation | G1, R4 |
-| antenna | clean | 62 nets over the ratio | S1 |
-| power, static IR drop | 1.6% at the workload's power | BIST run 97.1 mW, 1.06% drop | S1 (BIST configuration) |
-| DRC, LVS, fill | clean | LVS passes; DRC fails only the kit's density rules (Metal2 to Metal4 under 35%). The project's fill, on S1's routing, gives 37.3%, 39.1% and 44.0% and passes the kit's density deck (not yet in a sign-off run) | S1, R6 |
-| decap | the bypass rule of Dally and Poulton, section 5.3.5 | 5,419 pF placed against 2,410 pF needed | S1, `make check-decap` |
+| core clock, slow corner (1.08 V, 125 C) | 7.14 ns, setup uncertainty 0.2 ns, 5% OCV | setup WNS -0.993 ns, 9 of 23,929 endpoints miss, TNS -2.83 ns (sign-off, maximum RC); the flow's own extraction of D2 reads the same | S2, D2 |
+| hold | met at every corner, uncertainty 0.05 ns | -0.155 ns at slow (BIST data into `u_acc_r1`), -0.061 ns at typical, -0.067 ns at fast in func; -0.131 ns at typical and -0.118 ns at fast in shift (from `scan_in[5]`) | S2 |
+| register-ring clock | 25 MHz, asynchronous | constrained; sdc, constrained and exceptions pass | S2 |
+| scan shift | 20 MHz, own mode | nine chains (8 x 1,368 or 1,369 on clk, 51 on ring_clk) shift through in simulation on the final database | `make check-scan` on D2, CI |
+| reset | no control output unknown after reset | four-state run passes on the final netlist (20 control bits known after each minimum reset) | `make check-reset` on D2, CI |
+| clock tree | one register tree, strips about 1.0 ns ahead at slow, fanout 8 | register spread 0.40 ns slow, strips 0.80 to 0.89 ns ahead at slow and 0.45 to 0.49 ns at fast after the tree, 1.25 to 1.33 and 0.82 to 0.87 ns on the final database (placement estimate), so the clock tree check fails at fast; sign-off's clock slew misses at 15 pins at typical, worst 306 ps against 150 at `u_mbist.bist_en[11]`, behind the BIST clock gate | C5, D2, S2 |
+| placed timing | within 5% of the period before the tree | +0.04 ns after detailed placement, +0.002 ns after the tree (slow, fitted RC) | P14, C5 |
+| port budgets | stream 3.2 ns, report 3.6 ns, ring 16 ns | in the SDC from the mean clock arrival; sdc passes | S2 |
+| search bound | all reports within 70,000 cycles | 64,679 cycles at 3 lanes | bench `+test=workload`, S2 |
+| coverage | 90% of lines and branches | coverage passes (6 of 6 items) | S2 |
+| mutants | 26 of 30, 14 of 20 in control | mutants passes; 27 of 30 by the main bench alone | S2 |
+| size | about 32,000 cells (locked limit 64,000) | 70,914 logic cells at 3 lanes; size passes against the locked limit | P4 synthesis, S2 |
+| outline | 1.5:1, 56% utilization when routed | core 2,625.12 x 1,750.14 um (4.59 mm2), die 4.69 mm2; 52.3% placed, 57% routed | P14, D2 |
+| channels | mouth nets within the tracks of each channel | west 286 nets in 132.30 um, east 222 in 105.84 um; 48% to 83% of the horizontal tracks on the route's guides, no overflow | G2, `make mouth-usage` |
+| spares | every cell within 150 um of a group | 121 groups placed before the tree, every cell within 144.0 um | C5 |
+| supply taps | five per rail on TopMetal2 | five per rail; grid passes | S2 |
+| routing | Metal2 to Metal5 signals, no overflow | global route converges with no overflow; the router ends with no violation; routing passes | G2, D2, S2 |
+| antenna | clean | 9 nets over the ratio (S1: 62) | S2 |
+| power, static IR drop | 1.6% at the workload's power | workload 101.6 mW, 1.14% on VDD and 1.13% on VSS; BIST 102.9 mW, 1.16% | S2 |
+| RTL register match | every register paired | passes | S2 |
+| DRC, LVS, fill | clean | DRC passes on the whole streamed GDS with the project's fill, density rules included; LVS passes with spare and decap cells in | S2 |
+| decap | the bypass rule of Dally and Poulton, section 5.3.5 | 4,849 pF placed against 2,551 pF needed (1.90 times) | S2, `make check-decap` |
 
 ## RTL freeze
 
@@ -106,45 +116,46 @@ when the content of their inputs changes.
 
 ## Open items
 
-- Sign-off run S1 (run record R5) fails; each failing item stands in
-  `signoff/pending` with its figure: setup -2.493 ns at slow and hold
-  -0.038 ns at fast on sign-off's parasitics, slew and capacitance on long
-  nets (330 and 210 pins at slow), one clock buffer with a fanout of 16,
-  clock slew at seven spare flops, 62 antenna nets, the kit's metal
-  density rules, 221 registers whose next states the RTL check could not
-  match, and the record check, since no run was yet made with `--record`.
-  Structure and crossings failed on the configuration of S1 and pass on the
-  present one in a partial run; a full run with it is still to be made.
-- The ECO stage (run record R6) splits the fanout-16 clock buffer, gives
-  far spare flops their own clock buffer, buffers 1,979 long nets at their
-  driver, repairs slew, capacitance, setup and hold on extracted
-  parasitics and adds diodes while the rows are free. Its first run E1
-  ended its incremental global route with congestion, and the detailed
-  route from the guides stood at 5,102 violations after twelve passes,
-  mostly Metal4 shorts in the channels, and was stopped. No timing figure
-  of the repaired design exists yet, and the stage is off by default
-  (`ECO=1` turns it on).
-- The RTL check's miss is a naming one: synthesis widened the peak stage's
-  register arrays into rows and recoded `next_block` one-hot (run record
-  R6). Mapping the arrays to word registers ahead of synthesis and
-  `-nofsm` give every register its RTL name; that change waits for the
-  next rebuild from synthesis.
-- The flow's detail route stage still extracts in its own session for its
-  timing report, which carries no wire load. Its figures are not used; the
-  ECO stage and the fill stage read routed parasitics through a SPEF.
-- The strips force nets that cross them round through the spine (design
-  review L-1). The open placement routes with no overflow, but the detours
-  cost setup on routed parasitics. The fenced placement of run record R3
-  and the mouth split of R2 stay in the flow behind `PLACE_FENCES=1` and
-  `SPLIT_CROSSINGS=1`, and are not used.
-- Antennas: diodes go in at global route only; after detailed routing the
-  rows are full of decap, so the repair there can only add jumpers, which
-  mended none of the 62 nets.
+- Sign-off run S2 (run record R7) fails; each failing item stands in
+  `signoff/pending` with its figure. Setup misses at 9 endpoints, mostly
+  the BIST's `fail_mask` registers, whose paths start at read registers in
+  the channels and cross the spine on wires that the final global route
+  left unrepaired (an `sg13g2_inv_1` driving 239 fF on the worst). Hold
+  misses at slow on the BIST data inputs of `u_acc_r1` (design review
+  DR-11) and at typical and fast on a few register inputs and on the
+  first flops of scan chain 5, whose input hold the flow never repairs,
+  because its SDC keeps func's false path on the scan inputs.
+- The ECO stage on routed parasitics (flow/eco.tcl, `make ECO=1`) met
+  hold on D2 but took setup to -3.449 ns (run E2, run record R7): the
+  incremental route stopped on a pin without access point (DRT-1231), every
+  net was routed again from its guides, and two `sg13g2_buf_1` fanout
+  buffers that repair_design had added on the extracted view carried 3.6
+  ns of the worst path. It is off by default and E2 is not used. The next
+  attempt keeps the route incremental, repairs by sizing and hold buffers
+  only, and gives its hold repair the scan inputs' shift-mode hold.
+- The clock tree check fails on the final database: the register tree's
+  mean insertion grew from 1.810 ns after the tree (C5) to 2.288 ns at
+  fast on the final database, with a spread of 0.654 ns, so the strips now
+  lead by 0.82 to 0.87 ns at fast, outside the window of 0.24 to 0.76 ns.
+  The cause has not been traced. The lead at slow is 1.25 to 1.33 ns,
+  inside its window of 0.6 to 1.4 ns.
+- The register tree's mean insertion is 4.26 ns at slow, most of it
+  balancing buffers, and the 5% derate charges the launch and capture
+  branches below their common point. By estimate (5% of about 4 ns on each
+  side, less the 0.12 ns that common-path pessimism removal gives back)
+  that costs a register path about 0.3 ns at slow.
+- Clock slew at 15 pins behind the BIST clock gate: its `sg13g2_slgcp_1`
+  drives 154 fF to the first buffer of its subtree.
+- Antennas: two diode rounds after detailed routing took the count from
+  102 to 9; the jumper rounds mended none of the 9, and each round reruns
+  the router for 20 to 35 minutes.
 - Two users on one preamble are rarely both found. Equal users 64
   hypotheses apart cancel each other's large-hop term, so the metric peaks
   between them (design review R2-1, and the second half of DR-1). The model
   test of this case is a listed expected failure. A fix needs a joint
-  two-user estimate or further tone spacings, which changes the plan.
+  two-user estimate or further tone spacings, which changes the plan. The
+  specification's section What the metric resolves states what a user of
+  the block can expect.
 - The size is about twice the requirement's estimate of 32,000 cells. The
   specification's Sizes and margins section gives the per-unit counts. The
   locked limit states a planned size of 64,000 cells, twice the
@@ -154,11 +165,19 @@ when the content of their inputs changes.
   Verilog 13 stops on a struct field of an array element in
   `search_control.sv` and on two-dimensional selects in `config_regs.sv`.
   It runs on netlists only.
+- Mutants: the main bench catches 27 of 30 and 18 of 20 in control, and
+  the extra fault run (a stuck-at cell bound into the kit's SRAM model)
+  adds the two BIST survivors, but an extra bench does not count at a
+  release. Survivor 6 (`ring_node` result path) is unobservable by
+  reasoning: `result_data`, `result_err` and `result_done` never reach an
+  output, about ten flip-flops of dead logic. Survivor 98 (`peak_stage`,
+  `previous` loaded every cycle) is equivalent by reasoning, and survivor
+  20 (`peak_stage` list merge) needs a preamble with seven local maxima,
+  six of them within 47 hypotheses, which 600,000 random hop words in the
+  reference model never gave. None of the three is proved.
 - Weaknesses found along the way: the job queue drops a job when 48 are
   queued; the configuration is copied at an occasion's start over two
-  cycles; mutant survivors remain in `ring_node` (result path), `mbist`
-  (two that need a faulty memory) and four not yet examined, with the
-  overall bar met exactly (26 of 30).
+  cycles.
 - One level only, so flat timing across a hierarchy does not apply.
 
 ## Sign-off tool
