@@ -232,6 +232,13 @@ been traced. ``make signoff`` stopped after this failure without the scan
 and reset runs, which were then run by hand on the same database; the
 target now runs every check with ``make -k``.
 
+``make views check-views`` on the same final database builds the GDS, the
+LEF abstract, Liberty at three corners, both netlists, SPEF per corner and
+the SDC of each mode, and reads each back::
+
+   PASS: abstract and 3 timing models read back, every port on one edge, five taps a rail on TopMetal2, Metal1 to Metal5 obstructed, every interface timed at every corner
+   PASS: check-views
+
 ECO on D2 (E2)
 --------------
 
@@ -256,15 +263,132 @@ pin without access point lose their wires), repairs by sizing and hold
 buffers without repair_design's buffering, and adds the shift-mode input
 hold of the scan inputs to the constraints that its hold repair reads.
 
+Correlation on S2
+-----------------
+
+``scripts/rc_correlation.tcl`` compares G2's estimates, with the
+platform's and the fitted layer RC, against sign-off's extraction of the
+final database of D2 (the routes differ, since G2 is the global route of
+the same placement). It needed one fix on this input: the SPEF escapes the
+hierarchy dots of a net name, which the database keeps plain.
+
+.. list-table:: G2 estimates against sign-off's extraction of D2, slow corner
+   :header-rows: 1
+
+   * - view
+     - setup WNS
+     - setup TNS
+     - hold WNS fast
+     - hold WNS slow
+   * - (a) global route, platform RC
+     - -0.193 ns
+     - -0.71 ns
+     - -0.063 ns
+     - -0.001 ns
+   * - (b) global route, fitted RC
+     - -0.425 ns
+     - -6.17 ns
+     - 0.035 ns
+     - 0.056 ns
+   * - sign-off SPEF
+     - -0.993 ns
+     - -2.83 ns
+     - -0.067 ns
+     - -0.155 ns
+
+.. list-table:: The ten largest nets of sign-off's extraction: wire capacitance (fF) and driver-to-worst-load wire delay (ps)
+   :header-rows: 1
+
+   * - net
+     - C platform
+     - C fitted
+     - C sign-off
+     - delay platform
+     - delay fitted
+     - delay sign-off
+   * - ``acc_dout[188]``
+     - 288.9
+     - 543.7
+     - 580.5
+     - 231.4
+     - 338.2
+     - 444.7
+   * - ``net42707``
+     - 393.5
+     - 696.9
+     - 574.6
+     - 290.4
+     - 460.5
+     - 325.4
+   * - ``net42767``
+     - 317.8
+     - 504.9
+     - 571.3
+     - 88.8
+     - 149.6
+     - 229.9
+   * - ``acc_dout[184]``
+     - 294.4
+     - 519.6
+     - 569.6
+     - 232.8
+     - 297.0
+     - 363.6
+   * - ``net43711``
+     - 250.1
+     - 483.5
+     - 558.8
+     - 171.9
+     - 280.6
+     - 384.0
+   * - ``acc_dout[174]``
+     - 341.6
+     - 527.8
+     - 552.2
+     - 278.9
+     - 286.6
+     - 335.2
+   * - ``pwr_dout[38]``
+     - 295.6
+     - 519.6
+     - 535.4
+     - 181.8
+     - 275.6
+     - 274.7
+   * - ``acc_dout[111]``
+     - 330.1
+     - 518.9
+     - 525.4
+     - 316.2
+     - 291.3
+     - 357.9
+   * - ``acc_dout[168]``
+     - 247.2
+     - 473.3
+     - 508.2
+     - 154.1
+     - 238.9
+     - 281.4
+   * - ``net43522``
+     - 243.4
+     - 466.3
+     - 501.2
+     - 122.1
+     - 218.1
+     - 314.1
+
+With the fitted RC the worst nets' capacitance is within 14% of sign-off's
+on nine of the ten and 21% high on one (the platform's values read about
+half),
+but the estimated wire delays are up to 35% short on nine of them and 41%
+long on one, and the global route's setup figure is 0.57 ns optimistic.
+
 Not done
 --------
 
 - No sign-off run has judged an ECO result, and no run has closed setup or
   hold on routed parasitics.
-- The worst-20-net table of the RC fit (each net's delay at global route
-  with the platform's and the fitted RC against sign-off's extraction) was
-  made on S1, but its output was lost with the build folder and is not in
-  this record. ``scripts/rc_correlation.tcl`` makes it again from S2's
-  SPEF; that has not been run.
+- The fit itself was made on S1's extraction and has not been made again
+  on S2's; its S1 table of the worst 20 nets was lost with the build folder.
 - G2's repair reached -0.127 ns before the final full reroute, which gave
   back 0.3 ns; no repair follows that reroute yet.

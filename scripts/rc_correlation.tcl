@@ -100,12 +100,16 @@ proc largest_nets {spef count} {
   set block [ord::get_db_block]
   set picked {}
   foreach entry [lsort -real -decreasing -index 1 $totals] {
+    # SPEF escapes the hierarchy dots that the database keeps plain.
     set net [$block findNet [lindex $entry 0]]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {{\.} . {\/} /} [lindex $entry 0]]]
+    }
     if {$net eq "NULL"} {
       error "SPEF net [lindex $entry 0] is not in the database"
     }
     if {[$net getSigType] eq "SIGNAL"} {
-      lappend picked [lindex $entry 0]
+      lappend picked [$net getName]
     }
     if {[llength $picked] == $count} {
       break
