@@ -12,10 +12,20 @@ foreach lib $::env(FAST_LIB_FILES) {
 read_db $db_path
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+# The tree was built against the flow's layer RC, so the estimate uses it
+# too. The platform's single RC reads the trunk wires 0.4 ns slower at fast.
+source flow/layer_rc.tcl
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
-  read_spef $::env(CHECK_SPEF)
-  set parasitics "SPEF $::env(CHECK_SPEF)"
+  set root [file rootname $::env(CHECK_SPEF)]
+  if {[file exists ${root}_slow.spef] && [file exists ${root}_fast.spef]} {
+    foreach corner {slow fast} {
+      read_spef -corner $corner ${root}_$corner.spef
+    }
+    set parasitics "SPEF ${root}_slow.spef and ${root}_fast.spef"
+  } else {
+    read_spef $::env(CHECK_SPEF)
+    set parasitics "SPEF $::env(CHECK_SPEF)"
+  }
 } else {
   estimate_parasitics -placement
   set parasitics "placement estimate"
