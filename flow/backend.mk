@@ -15,7 +15,8 @@ $(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/cts.odb
 $(FLOW_DIR)/detail_route.odb: $(FLOW_DIR)/global_route.odb
 
 # ECO ON ROUTED PARASITICS
-# Off by default: its first run did not converge in detailed routing.
+# Off by default: its last run (E3) routed its edits without violations but
+# the nets that it routed again detoured, and timing got worse.
 # ECO=1 puts it between detailed routing and fill.
 ECO ?= 0
 export ECO

@@ -2,6 +2,7 @@ source flow/load.tcl
 set ::clock_tree_built 1
 load_stage detail_route.odb
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set reports $::env(FLOW_DIR)/reports
 set_propagated_clock [all_clocks]
 
@@ -11,13 +12,42 @@ exec env EXTRACT_ODB=detail_route.odb EXTRACT_NAME=detail_route \
   openroad -no_init -exit -log $::env(FLOW_DIR)/logs/eco_extract.log flow/extract.tcl >@ stdout 2>@ stderr
 rename_instance_nets
 read_routed_spef detail_route
+
+# SCAN INPUT HOLD
+# The flow's constraints keep func's false hold path on the scan inputs. In
+# shift mode they have a hold check against the mean clock arrival (the shift
+# constraints), which is put back here so that hold repair sees it.
+source /opt/signoff/sdc.tcl
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
+foreach {clock ports} [list clk $core_scan_inputs ring_clk [get_ports {scan_in[8]}]] {
+  set arrival [at_mean_arrival $clock]
+  set_input_delay {*}$arrival -max 0.0 $ports
+  set_input_delay {*}$arrival -min 0.0 $ports
+}
+report_checks -path_delay min -from [get_ports {scan_in[5]}] -format end
+
 report_slack $reports/eco_before_timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_before_drv.rpt
 
 # SNAPSHOT
 # Placement and connections before the edits, to find the cells that change
-# and the nets whose wires must go.
+# and the nets whose wires must go. Decap and fill are taken out so that new
+# cells find sites, and put back after legalization wherever they still fit.
+set fillers {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isFiller] || [string match sg13g2_decap* [$master getName]]} {
+    set box [$inst getBBox]
+    lappend fillers [list [$inst getName] [$master getName] [$box xMin] [$box yMin] [$inst getOrient]]
+  }
+}
 remove_fillers
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller] || [string match sg13g2_decap* [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set before([$inst getName]) [list [[$inst getMaster] getName] [$box xMin] [$box yMin]]
@@ -36,20 +66,113 @@ set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
-global_route -start_incremental
 
-# REPAIR
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
+# GLOBAL ROUTE
+# The resizer builds its buffer trees from global routes, and the guides of
+# the global route stage no longer reach every pin (diodes and moves after
+# it, RSZ-0074), so the present netlist is routed again. Untouched nets keep
+# the extracted parasitics and a net that a repair changes is estimated from
+# its incremental route. Without the source set, the resizer falls back to
+# wire load models (EST-0027) for every net it edits.
+global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
+est::set_parasitics_src detailed_routing
+
+# BIST CLOCK GATE
+# The tree's root buffer of the BIST clock stood at the centre of its sinks,
+# so the gate's sg13g2_slgcp_1 drove the whole wire to it (clock slew
+# 306 ps at typical in S2). The buffer moves beside the gate and drives that
+# wire itself.
+set moved_by_eco {}
+set gate [$block findInst u_mbist.u_test_gate.u_cell]
+set root [$block findInst clkbuf_0_u_mbist.test_clock]
+if {$gate eq "NULL" || $root eq "NULL"} {
+  error "ECO: BIST clock gate or its root buffer not found"
+}
+set gbox [$gate getBBox]
+global_route -start_incremental
+$root setLocation [$gbox xMax] [$gbox yMin]
+$root setPlacementStatus PLACED
+global_route -end_incremental -allow_congestion
+lappend moved_by_eco [$root getName]
+
+# SLEW AND LOAD
+# repair_design stops on this database (RSZ-0074, a buffer tree it cannot
+# build from the global route of a net within one gcell). The drivers of the
+# nets over the slew or capacitance limit are sized up instead, to the next
+# drive of the same cell, in two passes.
+proc drv_drivers {file} {
+  set block [ord::get_db_block]
+  set drivers {}
+  foreach check {-max_slew -max_capacitance} {
+    report_check_types $check -violators > $file
+    set report [open $file]
+    foreach line [split [read $report] \n] {
+      if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> inst_name pin_name]} {
+        continue
+      }
+      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+      if {$inst eq "NULL"} {
+        error "ECO: instance $inst_name of a violating pin not found"
+      }
+      set net [[$inst findITerm $pin_name] getNet]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [lsearch -exact $drivers [$iterm getInst]] < 0} {
+          lappend drivers [$iterm getInst]
+        }
+      }
+    }
+    close $report
+  }
+  return $drivers
+}
+
+proc dont_use {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set sized 0
+  set kept {}
+  foreach inst [drv_drivers $reports/eco_drv_pass.rpt] {
+    set master [[$inst getMaster] getName]
+    set larger ""
+    if {[regexp {^(.*)_([0-9]+)$} $master -> base drive]} {
+      foreach size {2 4 8 16} {
+        set candidate [[ord::get_db] findMaster ${base}_$size]
+        if {$size > $drive && $candidate ne "NULL" && ![dont_use ${base}_$size]} {
+          set larger $candidate
+          break
+        }
+      }
+    }
+    if {$larger eq "" || [[$inst getMaster] isBlock]} {
+      lappend kept "[$inst getName] ($master)"
+      continue
+    }
+    $inst swapMaster $larger
+    incr sized
+  }
+  puts "ECO: slew and load pass $pass, $sized drivers sized up, [llength $kept] left as they are: [join $kept {, }]"
+}
+
+# SETUP AND HOLD
+# Sizing and pin swaps only, for the same reason. Hold buffers go in front of
+# the loads.
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -sequence "sizeup,swap"
 repair_timing -hold -hold_margin 0.05
 
 # LEGALIZE
-# Only new and resized cells move. The rest are locked for the legalizer and
-# released after it.
+# Only new, resized and moved cells move. The rest are locked for the
+# legalizer and released after it.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![info exists before($name)]} {
+  if {[$inst getPlacementStatus] ne "PLACED" || ![info exists before($name)] || $name in $moved_by_eco} {
     continue
   }
   if {[lindex $before($name) 0] ne [[$inst getMaster] getName]} {
@@ -58,11 +181,13 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
+global_route -start_incremental
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+global_route -end_incremental -allow_congestion
 
 # WIRES TO REROUTE
 set moved 0
@@ -93,14 +218,52 @@ foreach net [$block getNets] {
 }
 puts "ECO: $moved cells new, resized or moved, $rerouted nets to reroute"
 
-global_route -end_incremental -allow_congestion
-
-# ANTENNAS
-# The rows are free of decap until the fill below, so diodes fit now.
-repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -allow_congestion
-
-# DECAP
-filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+# DECAP AND FILL BACK
+# Each cell taken out goes back where it stood unless a cell now overlaps it.
+# The sites left free take diodes after routing and plain fill at the end.
+set bucket [expr {20 * $dbu}]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  for {set bx [expr {[$box xMin] / $bucket}]} {$bx <= [$box xMax] / $bucket} {incr bx} {
+    for {set by [expr {[$box yMin] / $bucket}]} {$by <= [$box yMax] / $bucket} {incr by} {
+      lappend occupied($bx,$by) $inst
+    }
+  }
+}
+set restored 0
+set dropped 0
+foreach filler $fillers {
+  lassign $filler name master_name x y orient
+  set master [[ord::get_db] findMaster $master_name]
+  set x1 [expr {$x + [$master getWidth]}]
+  set y1 [expr {$y + [$master getHeight]}]
+  set clash 0
+  foreach key [list [expr {$x / $bucket}],[expr {$y / $bucket}] [expr {$x1 / $bucket}],[expr {$y / $bucket}]] {
+    if {![info exists occupied($key)]} {
+      continue
+    }
+    foreach other $occupied($key) {
+      set box [$other getBBox]
+      if {[$box xMin] < $x1 && [$box xMax] > $x && [$box yMin] < $y1 && [$box yMax] > $y} {
+        set clash 1
+        break
+      }
+    }
+    if {$clash} {
+      break
+    }
+  }
+  if {$clash} {
+    incr dropped
+    continue
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr restored
+}
+puts "ECO: $restored decap and fill cells put back, $dropped left out"
 check_placement
 global_connect
 
