@@ -25,11 +25,10 @@ inputs, 58 pins miss the slew limit and 16 the capacitance limit, 15 clock
 pins miss the clock slew limit (the worst behind the BIST clock gate), and 9
 nets break the antenna rule. Structure, crossings, the RTL register match,
 DRC with the density rules, LVS, power, IR drop, mutants and coverage pass.
-Of the project's own checks on the final database, utilization, taps, decap,
-spares, scan shift and the four-state reset pass, and the clock tree check
-fails, because the strips lead the registers by 0.82 to 0.87 ns at fast,
-outside its window of 0.24 to 0.76 ns. The ECO stage on routed parasitics
-was tried on this database (E2) and made setup worse, so it is off.
+The project's own checks on the final database pass: utilization, taps,
+decap, spares, the clock tree, scan shift and the four-state reset. The ECO
+stage on routed parasitics was tried twice on this database (E2, E3) and
+made timing worse both times, so it is off.
 
 ## Targets and results
 
@@ -45,7 +44,7 @@ R7); S2 is the full sign-off run on the filled database of D2, at c42dd89.
 | register-ring clock | 25 MHz, asynchronous | constrained; sdc, constrained and exceptions pass | S2 |
 | scan shift | 20 MHz, own mode | nine chains (8 x 1,368 or 1,369 on clk, 51 on ring_clk) shift through in simulation on the final database | `make check-scan` on D2, CI |
 | reset | no control output unknown after reset | four-state run passes on the final netlist (20 control bits known after each minimum reset) | `make check-reset` on D2, CI |
-| clock tree | one register tree, strips about 1.0 ns ahead at slow, fanout 8 | register spread 0.40 ns slow, strips 0.80 to 0.89 ns ahead at slow and 0.45 to 0.49 ns at fast after the tree, 1.25 to 1.33 and 0.82 to 0.87 ns on the final database (placement estimate), so the clock tree check fails at fast; sign-off's clock slew misses at 15 pins at typical, worst 306 ps against 150 at `u_mbist.bist_en[11]`, behind the BIST clock gate | C5, D2, S2 |
+| clock tree | one register tree, strips about 1.0 ns ahead at slow, fanout 8 | register spread 0.40 ns slow, strips 0.80 to 0.89 ns ahead at slow and 0.45 to 0.49 ns at fast after the tree; on the final database 0.83 to 0.92 and 0.46 to 0.50 ns (estimate on the flow's RC), 0.87 to 0.99 and 0.49 to 0.53 ns on the routed SPEF, so the clock tree check passes; sign-off's clock slew misses at 15 pins at typical, worst 306 ps against 150 at `u_mbist.bist_en[11]`, behind the BIST clock gate | C5, D2, S2, `make check-clock-tree` on D2 |
 | placed timing | within 5% of the period before the tree | +0.04 ns after detailed placement, +0.002 ns after the tree (slow, fitted RC) | P14, C5 |
 | port budgets | stream 3.2 ns, report 3.6 ns, ring 16 ns | in the SDC from the mean clock arrival; sdc passes | S2 |
 | search bound | all reports within 70,000 cycles | 64,679 cycles at 3 lanes | bench `+test=workload`, S2 |
@@ -125,27 +124,32 @@ when the content of their inputs changes.
   DR-11) and at typical and fast on a few register inputs and on the
   first flops of scan chain 5, whose input hold the flow never repairs,
   because its SDC keeps func's false path on the scan inputs.
-- The ECO stage on routed parasitics (flow/eco.tcl, `make ECO=1`) met
-  hold on D2 but took setup to -3.449 ns (run E2, run record R7): the
-  incremental route stopped on a pin without access point (DRT-1231), every
-  net was routed again from its guides, and two `sg13g2_buf_1` fanout
-  buffers that repair_design had added on the extracted view carried 3.6
-  ns of the worst path. It is off by default and E2 is not used. The next
-  attempt keeps the route incremental, repairs by sizing and hold buffers
-  only, and gives its hold repair the scan inputs' shift-mode hold.
-- The clock tree check fails on the final database: the register tree's
-  mean insertion grew from 1.810 ns after the tree (C5) to 2.288 ns at
-  fast on the final database, with a spread of 0.654 ns, so the strips now
-  lead by 0.82 to 0.87 ns at fast, outside the window of 0.24 to 0.76 ns.
-  The cause has not been traced. The lead at slow is 1.25 to 1.33 ns,
-  inside its window of 0.6 to 1.4 ns.
+- The ECO stage on routed parasitics (flow/eco.tcl, `make ECO=1`) is off
+  by default, and neither of its runs is used. E2 (run record R7) took
+  setup to -3.449 ns, because the resizer timed its edits on wire load
+  models and the route fell back to routing every net again. E3 (run
+  record R8) fixed both: its edits were timed on the extracted parasitics,
+  the route stayed incremental, and it ended with 2 routing violations and
+  3 antenna nets. But the 280 nets that its second routing pass took up
+  again detoured (up to 495 fF against 58 fF), and setup went to -1.805
+  ns and slow hold to -0.564 ns on the flow's extraction. R8 gives the
+  next attempt.
+- The clock tree check reported a fast lead of 0.82 to 0.87 ns on S2's
+  final database, because it estimated with the platform's single RC
+  while the tree was built on the flow's fitted RC. It failed the tree
+  after CTS in the same way. It now uses the flow's RC (0.46 to 0.50 ns at
+  fast on the same database) and reads per-corner SPEF when given (0.49 to
+  0.53 ns on D2's routed SPEF). With one estimator, the tree changed by
+  0.02 to 0.04 ns between CTS and the final database.
 - The register tree's mean insertion is 4.26 ns at slow, most of it
   balancing buffers, and the 5% derate charges the launch and capture
   branches below their common point. By estimate (5% of about 4 ns on each
   side, less the 0.12 ns that common-path pessimism removal gives back)
   that costs a register path about 0.3 ns at slow.
 - Clock slew at 15 pins behind the BIST clock gate: its `sg13g2_slgcp_1`
-  drives 154 fF to the first buffer of its subtree.
+  drives 154 fF to the first buffer of its subtree, which the tree placed
+  954 um away. The ECO stage moves that buffer beside the gate, but E3 is
+  not used, so the miss stands in S2.
 - Antennas: two diode rounds after detailed routing took the count from
   102 to 9; the jumper rounds mended none of the 9, and each round reruns
   the router for 20 to 35 minutes.
