@@ -101,10 +101,15 @@ The nets of pass 2 detoured. 79 nets grew by more than 20 fF against D2,
 among them ``gs_din[222]`` (58 to 495 fF), ``net38602`` (52 to 471 fF) and
 ``gs_dout[100]`` (121 to 463 fF). The last is the first net of the worst
 path, from ``u_gs_a0_r1.dout[36]``, whose ``sg13g2_sdfrbpq_1`` now takes
-2.043 ns. The global route of pass 2 ended with congestion (GRT-0115), and
-it does not see the wires kept by the detailed route, so the guides it gave
-the 280 nets did not lead where there was room. The slow hold of -0.564 ns
-was not traced further.
+2.043 ns. All six of the largest growths are nets that pass 2 took up
+again. Its global route, like the one at the start of the stage, ended
+with congestion (GRT-0115), while the global route stage on the same
+placement converged with none (G2). The likely cause is that a full global
+route on a routed database counts the kept wires against the gcells'
+capacity and then routes every net again on top of them, so the nets that
+do get rerouted are sent round gcells that look full. This was not
+verified in the router's code or by a test. The slow hold of -0.564 ns was
+not traced further.
 
 Next attempt
 ------------
@@ -112,8 +117,8 @@ Next attempt
 - Give the nets round each new or moved cell their guides in pass 1 (a
   kept wire over a new pin is then free to move), instead of keeping every
   wire and taking up the losers afterwards.
-- Reroute taken-up nets with guides that avoid the kept wires, or leave
-  them to the detailed router with wider guides.
+- Route globally only the nets that have no wires, with the kept wires
+  counted once, instead of a full global route of the routed netlist.
 - Mend the long-wire buffers on the strip data inputs with a second buffer
   near the strip pin.
 - Read the slow hold of E3 before the next run.
