@@ -68,12 +68,12 @@ set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
 
 # GLOBAL ROUTE
-# The resizer builds its buffer trees from global routes, and the guides of
-# the global route stage no longer reach every pin (diodes and moves after
-# it, RSZ-0074), so the present netlist is routed again. Untouched nets keep
-# the extracted parasitics and a net that a repair changes is estimated from
-# its incremental route. Without the source set, the resizer falls back to
-# wire load models (EST-0027) for every net it edits.
+# On a routed netlist this routes only the nets without wires, against the
+# capacity that the wires leave, so it gives the resizer no routes for the
+# others (repair_design still stops on RSZ-0074). Untouched nets keep the
+# extracted parasitics and a net that a repair changes is estimated from its
+# incremental route. Without the source set, the resizer falls back to wire
+# load models (EST-0027) for every net it edits.
 global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
 est::set_parasitics_src detailed_routing
 

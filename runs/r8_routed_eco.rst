@@ -20,10 +20,10 @@ Changes
 - The resizer keeps the extracted parasitics of every net it leaves alone
   (``est::set_parasitics_src detailed_routing`` after the SPEF is read), and
   a net it edits is estimated from its incremental global route.
-- The netlist is routed globally once more before repair. The stage's
-  guides no longer reach every pin after the diodes of detailed routing,
-  and repair_design stopped on the first net it tried to buffer
-  (RSZ-0074, ``net34320``, three pins within one gcell).
+- repair_design stopped on the first net it tried to buffer (RSZ-0074,
+  ``net34320``, three pins within one gcell). A global route was added
+  before repair to give the resizer routes, but it routes no net that has
+  wires (see below), and the stop remained.
 - repair_design is replaced by sizing the drivers of nets over the slew or
   capacitance limit up to the next drive of the same cell, in two passes.
   Setup repair uses sizing and pin swaps only. Hold repair inserts buffers.
@@ -102,14 +102,19 @@ among them ``gs_din[222]`` (58 to 495 fF), ``net38602`` (52 to 471 fF) and
 ``gs_dout[100]`` (121 to 463 fF). The last is the first net of the worst
 path, from ``u_gs_a0_r1.dout[36]``, whose ``sg13g2_sdfrbpq_1`` now takes
 2.043 ns. All six of the largest growths are nets that pass 2 took up
-again. Its global route, like the one at the start of the stage, ended
-with congestion (GRT-0115), while the global route stage on the same
-placement converged with none (G2). The likely cause is that a full global
-route on a routed database counts the kept wires against the gcells'
-capacity and then routes every net again on top of them, so the nets that
-do get rerouted are sent round gcells that look full. This was not
-verified in the router's code or by a test. The slow hold of -0.564 ns was
-not traced further.
+again. Its global route ended with congestion (GRT-0115). A test on D2
+shows how a full global route treats a routed netlist: it routes only the
+nets that have no wires, and takes the kept wires off the gcells'
+capacity::
+
+   wires kept:        resource 2537087, demand 0, wirelength 0 um
+   wires taken off:   resource 3493228, demand 799151 (22.88%), no overflow, wirelength 7533345 um
+
+So the 280 nets were routed against what the kept wires left, which is
+full in places, and the overflow passes sent them far round to clear it.
+The same holds for the global route at the start of the stage, which
+therefore routed no net that had wires and gave the resizer no routes for
+them. The slow hold of -0.564 ns was not traced further.
 
 Next attempt
 ------------
@@ -117,8 +122,10 @@ Next attempt
 - Give the nets round each new or moved cell their guides in pass 1 (a
   kept wire over a new pin is then free to move), instead of keeping every
   wire and taking up the losers afterwards.
-- Route globally only the nets that have no wires, with the kept wires
-  counted once, instead of a full global route of the routed netlist.
+- Route the taken-up nets without overflow passes, so that their guides
+  stay direct and the detailed router settles the local conflicts.
+- Drop the global route at the start of the stage, which routes nothing
+  on a routed netlist.
 - Mend the long-wire buffers on the strip data inputs with a second buffer
   near the strip pin.
 - Read the slow hold of E3 before the next run.
