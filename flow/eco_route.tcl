@@ -40,7 +40,10 @@ if {$pass ne "antenna"} {
     set_global_routing_layer_adjustment Metal3 0.2
     set_global_routing_layer_adjustment Metal4 0.1
     set_global_routing_layer_adjustment Metal5 0.1
-    global_route -congestion_iterations 50 -allow_congestion
+    # The kept wires leave some gcells full, and overflow passes would send
+    # these nets far round them (E3). Their guides stay direct, and the
+    # detailed router settles the local conflicts.
+    global_route -congestion_iterations 0 -allow_congestion
   }
 
   # DETAILED ROUTE

@@ -151,3 +151,44 @@ corner when given. On D2's final database::
    routed SPEF:         clk fast insertion mean 1.804 ns, strips 0.87 to 0.99 ns ahead at slow, 0.49 to 0.53 ns at fast, PASS
 
 The bad input (a strip clock pin moved) still fails the check.
+
+Direct guides for the taken-up nets (E4)
+----------------------------------------
+
+E4 repeated pass 2 of E3 from the same pass-1 database, with the taken-up
+nets routed globally without overflow passes
+(``-congestion_iterations 0``), so that their guides stay direct. It was
+stopped in pass 3 to land the session, so it has neither diodes nor a final
+route. Pass 2 ended with 159 violations on 29 nets (Metal4 shorts mostly),
+against 0 in E3, and pass 3 took up those 29 nets and had started to route
+them. The figures below are the flow's extraction of the pass-2 database,
+with its violations still in:
+
+==========================  ============  ============  ============
+item                        D2            E3            E4, pass 2
+==========================  ============  ============  ============
+setup WNS                   -0.993 ns     -1.805 ns     -0.851 ns
+setup TNS                   -2.83 ns      -18.64 ns     -6.01 ns
+hold WNS slow               -0.155 ns     -0.564 ns     -0.563 ns
+slew, fanout, load pins     58, 21, 17    45, 26, 7     19, 21, 2
+nets grown over 20 fF       (base)        79            46
+largest growth              (base)        437 fF        88 fF
+==========================  ============  ============  ============
+
+The detours are gone. The largest growth is ``net39925``, 359 to 447 fF.
+The slow hold did not change, so it does not come from the detours. Its
+worst path is ``u_mbist.bist_data`` to ``u_acc_r1.u_macro/A_BIST_DIN[0]``,
+launched on the BIST clock. That clock's root buffer is the one that the
+stage moves beside the gate, which takes the gate's weak drive off the
+954 um wire and so brings the BIST registers' clock earlier: at slow the
+clock reaches ``u_mbist.bist_data`` at 2.914 ns against 3.607 ns in D2,
+while the strip's ``A_BIST_CLK`` stays at 3.506 ns. The worst setup
+endpoint is again ``u_mbist.fail_mask[10]``, which captures on the same
+BIST clock. The move must therefore keep the BIST subtree's insertion (a
+buffer at the gate output, with the tree's balance kept) instead of
+shortening it. Why the hold repair of E3 and E4 did not see the earlier clock
+was not checked. By reasoning, the moved buffer's nets kept their
+extracted parasitics until they were routed again.
+
+Only the change of guides in pass 2 and later is kept in
+``flow/eco_route.tcl``.
