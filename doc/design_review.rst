@@ -123,9 +123,10 @@ First review
        -0.155 ns at slow, on the BIST data inputs of ``u_acc_r1`` from
        ``u_mbist.bist_data``, and met at fast, where the worst misses are
        register inputs. The ECO of R7 met hold on its own extraction but
-       lost setup, so it is not used. The ECO of run record R8 (E3) reads
-       -0.564 ns at slow after its routes detoured, and is not used
-       either. Open.
+       lost setup, so it is not used. The ECOs of run record R8 (E3, E4) read
+       -0.56 ns at slow, because their move of the BIST clock's root
+       buffer brings the BIST registers' clock 0.69 ns earlier, and are
+       not used either. Open.
 
 Second review
 -------------

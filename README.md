@@ -132,8 +132,12 @@ when the content of their inputs changes.
   the route stayed incremental, and it ended with 2 routing violations and
   3 antenna nets. But the 280 nets that its second routing pass took up
   again detoured (up to 495 fF against 58 fF), and setup went to -1.805
-  ns and slow hold to -0.564 ns on the flow's extraction. R8 gives the
-  next attempt.
+  ns and slow hold to -0.564 ns on the flow's extraction. E4 (stopped in
+  its third routing pass, R8) gave the taken-up nets direct guides, and
+  the detours went (setup -0.851 ns with 159 routing violations left).
+  Its slow hold stays at -0.563 ns, because the stage's move of the BIST
+  clock's root buffer brings the BIST registers' clock 0.69 ns earlier.
+  R8 gives the next attempt.
 - The clock tree check reported a fast lead of 0.82 to 0.87 ns on S2's
   final database, because it estimated with the platform's single RC
   while the tree was built on the flow's fitted RC. It failed the tree
