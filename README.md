@@ -27,8 +27,8 @@ nets break the antenna rule. Structure, crossings, the RTL register match,
 DRC with the density rules, LVS, power, IR drop, mutants and coverage pass.
 The project's own checks on the final database pass: utilization, taps,
 decap, spares, the clock tree, scan shift and the four-state reset. The ECO
-stage on routed parasitics was tried twice on this database (E2, E3) and
-made timing worse both times, so it is off.
+stage on routed parasitics was tried on this database three times (E2 to
+E4). None of its results is better than D2 on every item, so it is off.
 
 ## Targets and results
 
