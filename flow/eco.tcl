@@ -77,23 +77,106 @@ set_global_routing_layer_adjustment Metal5 0.1
 global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
 est::set_parasitics_src detailed_routing
 
-# BIST CLOCK GATE
-# The tree's root buffer of the BIST clock stood at the centre of its sinks,
-# so the gate's sg13g2_slgcp_1 drove the whole wire to it (clock slew
-# 306 ps at typical in S2). The buffer moves beside the gate and drives that
-# wire itself.
+# CLOCK SINK SLEW
+# The clock slew limit (150 ps at typical) fails only at sinks of a few leaf
+# nets whose buf_16 drives long wires (S2: 306 ps at u_mbist.bist_en[11]/CLK,
+# behind clkbuf_3_5_0_u_mbist.test_clock with 490 fF and 382 ps at slow; the
+# tree buffers' inputs are not clock pins of that check). The sinks over
+# 150 ps at slow get a buffer of their own at their centre, fed from the same
+# leaf net, so their slew comes from a short wire and their arrival moves by
+# the buffer's delay less the wire's. The tree above the leaf is untouched.
+# The resizer's insert_buffer marks the nets it splits, so their parasitics
+# are estimated from the incremental route instead of the stale SPEF.
 set moved_by_eco {}
-set gate [$block findInst u_mbist.u_test_gate.u_cell]
-set root [$block findInst clkbuf_0_u_mbist.test_clock]
-if {$gate eq "NULL" || $root eq "NULL"} {
-  error "ECO: BIST clock gate or its root buffer not found"
+proc pin_xy {pin} {
+  # The database keeps the brackets of instance names escaped.
+  set block [ord::get_db_block]
+  set name [get_full_name [get_cells -of_objects $pin]]
+  set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst $name]
+  }
+  set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [get_property $pin lib_pin_name]]}]
+  if {$iterm eq "NULL"} {
+    error "ECO: pin [get_full_name $pin] not found in the database"
+  }
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
 }
-set gbox [$gate getBBox]
-global_route -start_incremental
-$root setLocation [$gbox xMax] [$gbox yMin]
-$root setPlacementStatus PLACED
-global_route -end_incremental -allow_congestion
-lappend moved_by_eco [$root getName]
+proc buffer_loads {groups cell prefix} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set inserted 0
+  foreach key [dict keys $groups] {
+    set pins [dict get $groups $key]
+    set sx 0
+    set sy 0
+    foreach pin $pins {
+      lassign [pin_xy $pin] x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    set x [expr {$sx / double([llength $pins]) / $dbu}]
+    set y [expr {$sy / double([llength $pins]) / $dbu}]
+    set net [lindex $key 0]
+    insert_buffer -buffer_cell $cell -net $net -load_pins $pins \
+      -location [list $x $y] -buffer_name ${prefix}
+    puts [format "ECO: %s buffer for %d loads of %s at (%.1f, %.1f)" $cell [llength $pins] [get_full_name $net] $x $y]
+    incr inserted
+  }
+  return $inserted
+}
+# The sinks of one leaf net can lie far apart (the BIST enables stand by
+# their strips), so sinks within 30 um of each other share a buffer and the
+# others get one each.
+proc cluster_pins {pins reach} {
+  set left {}
+  foreach pin $pins {
+    lappend left [list $pin {*}[pin_xy $pin]]
+  }
+  set clusters {}
+  while {[llength $left] > 0} {
+    lassign [lindex $left 0] seed x0 y0
+    set cluster {}
+    set rest {}
+    foreach entry $left {
+      lassign $entry pin x y
+      if {abs($x - $x0) + abs($y - $y0) <= $reach} {
+        lappend cluster $pin
+      } else {
+        lappend rest $entry
+      }
+    }
+    lappend clusters $cluster
+    set left $rest
+  }
+  return $clusters
+}
+set clock_slew_limit 0.150
+set over [dict create]
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > $clock_slew_limit} {
+    dict lappend over [get_nets -of_objects $pin] $pin
+  }
+}
+set groups [dict create]
+foreach net [dict keys $over] {
+  set index 0
+  foreach cluster [cluster_pins [dict get $over $net] [expr {30 * $dbu}]] {
+    dict set groups [list $net $index] $cluster
+    incr index
+  }
+}
+puts "ECO: [buffer_loads $groups sg13g2_buf_4 eco_clkbuf] clock sink buffers inserted"
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > $clock_slew_limit} {
+    puts "ECO: clock pin [get_full_name $pin] still at [format %.3f [get_property $pin slew_max]] ns"
+  }
+}
 
 # SLEW AND LOAD
 # repair_design stops on this database (RSZ-0074, a buffer tree it cannot
@@ -159,6 +242,54 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   }
   puts "ECO: slew and load pass $pass, $sized drivers sized up, [llength $kept] left as they are: [join $kept {, }]"
 }
+
+# STRIP INPUTS
+# What is left over the slew or capacitance limit after the sizing passes is
+# mostly strip data inputs at the end of long wires whose drivers are at their
+# largest drive (the long-wire buf_16 of placement buffering). The strip pins
+# on one net get a buffer beside them, which drives the pins over a short
+# wire; the long wire then ends at a cell input, whose slew limit is the
+# library's (2.5 ns against the strip's 0.6 ns).
+proc strip_pins_over {file} {
+  set pins {}
+  foreach check {-max_slew -max_capacitance} {
+    report_check_types $check -violators > $file
+    set report [open $file]
+    foreach line [split [read $report] \n] {
+      if {[regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name]} {
+        # A strip pin's bus index is not escaped; a flop's name is.
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+          set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        }
+        if {$pin eq ""} {
+          error "ECO: pin $name of a slew or load violation not found"
+        }
+        set inst_name [get_full_name [get_cells -of_objects $pin]]
+        set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $inst_name]]
+        if {$inst eq "NULL"} {
+          set inst [[ord::get_db_block] findInst $inst_name]
+        }
+        if {[get_property $pin direction] eq "input" && [[$inst getMaster] isBlock]} {
+          lappend pins $pin
+        }
+      }
+    }
+    close $report
+  }
+  return $pins
+}
+set groups [dict create]
+foreach pin [strip_pins_over $reports/eco_drv_pass.rpt] {
+  set net [get_nets -of_objects $pin]
+  set macro [get_full_name [get_cells -of_objects $pin]]
+  set key [list $net $macro]
+  if {![dict exists $groups $key] || [lsearch -exact [lmap p [dict get $groups $key] {get_full_name $p}] [get_full_name $pin]] < 0} {
+    dict lappend groups $key $pin
+  }
+}
+puts "ECO: [buffer_loads $groups sg13g2_buf_4 eco_stripbuf] strip input buffers inserted"
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_drv_after.rpt
 
 # SETUP AND HOLD
 # Sizing and pin swaps only, for the same reason. Hold buffers go in front of

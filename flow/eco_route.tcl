@@ -41,9 +41,16 @@ if {$pass ne "antenna"} {
     set_global_routing_layer_adjustment Metal4 0.1
     set_global_routing_layer_adjustment Metal5 0.1
     # The kept wires leave some gcells full, and overflow passes would send
-    # these nets far round them (E3). Their guides stay direct, and the
-    # detailed router settles the local conflicts.
-    global_route -congestion_iterations 0 -allow_congestion
+    # these nets far round them (E3, 280 nets, up to 495 fF against 58). In
+    # the second pass their guides stay direct, and the detailed router
+    # settles most conflicts; E4's second pass left 159 violations on 29 nets
+    # that direct guides could not clear. The last pass takes only those, and
+    # lets the global router send them round the full gcells.
+    if {$pass < 3} {
+      global_route -congestion_iterations 0 -allow_congestion
+    } else {
+      global_route -allow_congestion
+    }
   }
 
   # DETAILED ROUTE
@@ -77,9 +84,13 @@ if {$pass ne "antenna"} {
   set_thread_count 10
   set route_args [list -output_drc $reports/eco_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
   # Violations against kept wires do not clear with more iterations, so the
-  # passes before the last stop early.
-  if {$pass < 3} {
-    detailed_route {*}$route_args -droute_end_iter 15
+  # passes before the last stop early: in E3's first pass the count was 358
+  # after six iterations and 282 after fifteen, which took 57 of its 77
+  # minutes.
+  if {$pass == 1} {
+    detailed_route {*}$route_args -droute_end_iter 6
+  } elseif {$pass == 2} {
+    detailed_route {*}$route_args -droute_end_iter 10
   } else {
     detailed_route {*}$route_args
   }
