@@ -27,8 +27,11 @@ eco: $(FLOW_DIR)/eco_route.odb
 $(FLOW_DIR)/stamps/eco_switch: FORCE
 	@mkdir -p $(@D); echo "ECO=$(ECO)" | cmp -s - $@ || echo "ECO=$(ECO)" > $@
 
-$(FLOW_DIR)/stamps/eco.sum $(FLOW_DIR)/stamps/eco_route.sum: FORCE
-	@scripts/stamp.sh $@ flow/$(basename $(notdir $@)).tcl flow/parasitics.tcl flow/extract.tcl flow/load.tcl flow/layer_rc.tcl flow/config.mk $(SDC_FILE) $(FLOW_SDC)
+$(FLOW_DIR)/stamps/eco.sum: FORCE
+	@scripts/stamp.sh $@ flow/eco.tcl flow/parasitics.tcl flow/extract.tcl flow/load.tcl flow/layer_rc.tcl flow/config.mk $(SDC_FILE) $(FLOW_SDC)
+
+$(FLOW_DIR)/stamps/eco_route.sum: FORCE
+	@scripts/stamp.sh $@ flow/eco_route.tcl flow/eco_rip.py flow/parasitics.tcl flow/extract.tcl flow/load.tcl flow/layer_rc.tcl flow/config.mk $(SDC_FILE) $(FLOW_SDC)
 
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/detail_route.odb
 $(FLOW_DIR)/eco_route.odb: $(FLOW_DIR)/eco.odb

@@ -75,7 +75,14 @@ set_global_routing_layer_adjustment Metal5 0.1
 # incremental route. Without the source set, the resizer falls back to wire
 # load models (EST-0027) for every net it edits.
 global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
-est::set_parasitics_src detailed_routing
+
+# With the detailed-routing source set, insert_buffer asks the legalizer for
+# a legal spot before the legalizer's grid is set up and stops on a division
+# by zero (dpl::Opendp::pointOffMacro, signal 8). The buffers below go in with
+# the placement source (their nets are estimated on Steiner trees with the
+# fitted layer RC) and are legalized with the rest; repair_timing sets the
+# grid up itself and runs with the detailed-routing source.
+est::set_parasitics_src placement
 
 # CLOCK SINK SLEW
 # The clock slew limit (150 ps at typical) fails only at sinks of a few leaf
@@ -292,6 +299,7 @@ puts "ECO: [buffer_loads $groups sg13g2_buf_4 eco_stripbuf] strip input buffers 
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_drv_after.rpt
 
 # SETUP AND HOLD
+est::set_parasitics_src detailed_routing
 # Sizing and pin swaps only, for the same reason. Hold buffers go in front of
 # the loads.
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -sequence "sizeup,swap"

@@ -1,12 +1,29 @@
 source flow/load.tcl
 set ::clock_tree_built 1
 set pass [expr {[info exists ::env(ECO_ROUTE_PASS)] ? $::env(ECO_ROUTE_PASS) : 1}]
+# WIRES IN THE WAY
+# Before each routing pass, flow/eco_rip.py takes up the kept wires that lie
+# over the cells the ECO changed (first pass) or next to the violations of the
+# pass before (later passes), and gives those nets back the guides they had
+# before the ECO's route began. No global route runs on the routed netlist.
+proc take_up {mode in out args} {
+  set dir $::env(FLOW_DIR)
+  exec env ECO_RIP_MODE=$mode ECO_RIP_IN=$dir/$in ECO_RIP_GUIDES=$dir/eco.odb \
+    ECO_RIP_OUT=$dir/$out ECO_RIP_LIST=$dir/reports/[file rootname $out]_nets.txt {*}$args \
+    openroad -no_init -exit -python flow/eco_rip.py >@ stdout 2>@ stderr
+}
 if {$pass eq "antenna"} {
   load_stage eco_route_routed.odb
 } elseif {$pass == 1} {
-  load_stage eco.odb
+  # Cells over 0.5 um round each changed cell, on Metal1 to Metal3.
+  take_up cells eco.odb eco_rip.odb ECO_RIP_BEFORE=$::env(FLOW_DIR)/detail_route.odb ECO_RIP_MARGIN=0.5
+  load_stage eco_rip.odb
 } else {
-  load_stage eco_route_pass[expr {$pass - 1}].odb
+  # Wires within 1.5 um of a violation box, on its layer.
+  set previous eco_route_pass[expr {$pass - 1}]
+  take_up violations $previous.odb ${previous}_rip.odb \
+    ECO_RIP_REPORT=$::env(FLOW_DIR)/reports/${previous}_drc.rpt ECO_RIP_MARGIN=1.5
+  load_stage ${previous}_rip.odb
 }
 set block [ord::get_db_block]
 set reports $::env(FLOW_DIR)/reports
@@ -15,44 +32,6 @@ set_propagated_clock [all_clocks]
 source flow/parasitics.tcl
 
 if {$pass ne "antenna"} {
-  # NETS LEFT WITH VIOLATIONS
-  # A new cell's pin can lie under a wire that was kept, and the router cannot
-  # move a wire without guides. After a pass that ends with violations, every
-  # net named in them loses its wire and the netlist is routed globally again
-  # for guides.
-  if {$pass > 1} {
-    set file [open $::env(FLOW_DIR)/eco_route_rip.txt]
-    set names [read -nonewline $file]
-    close $file
-    foreach name $names {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        error "ECO: net $name of a routing violation not found"
-      }
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    puts "ECO: pass $pass, [llength $names] nets of routing violations taken up again"
-    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-      -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-    set_global_routing_layer_adjustment Metal2 0.3
-    set_global_routing_layer_adjustment Metal3 0.2
-    set_global_routing_layer_adjustment Metal4 0.1
-    set_global_routing_layer_adjustment Metal5 0.1
-    # The kept wires leave some gcells full, and overflow passes would send
-    # these nets far round them (E3, 280 nets, up to 495 fF against 58). In
-    # the second pass their guides stay direct, and the detailed router
-    # settles most conflicts; E4's second pass left 159 violations on 29 nets
-    # that direct guides could not clear. The last pass takes only those, and
-    # lets the global router send them round the full gcells.
-    if {$pass < 3} {
-      global_route -congestion_iterations 0 -allow_congestion
-    } else {
-      global_route -allow_congestion
-    }
-  }
-
   # DETAILED ROUTE
   # Only the nets that the edits touched are routed. The router routes every
   # net that has guides, and the guides of the global route stage are still on
@@ -83,13 +62,11 @@ if {$pass ne "antenna"} {
 
   set_thread_count 10
   set route_args [list -output_drc $reports/eco_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
-  # Violations against kept wires do not clear with more iterations, so the
-  # passes before the last stop early: in E3's first pass the count was 358
-  # after six iterations and 282 after fifteen, which took 57 of its 77
-  # minutes.
-  if {$pass == 1} {
-    detailed_route {*}$route_args -droute_end_iter 6
-  } elseif {$pass == 2} {
+  # Violations against kept wires do not clear with more iterations (E3's
+  # first pass: 358 after six, 282 after fifteen, which took 57 of its 77
+  # minutes), so the passes before the last stop after ten, and the next pass
+  # takes those wires up.
+  if {$pass < 3} {
     detailed_route {*}$route_args -droute_end_iter 10
   } else {
     detailed_route {*}$route_args
@@ -110,10 +87,8 @@ if {$pass ne "antenna"} {
   }
   close $file
   puts "ECO: pass $pass ends with $violations routing violations on [llength $names] nets"
+  file copy -force $reports/eco_route_drc.rpt $reports/eco_route_pass${pass}_drc.rpt
   if {$violations > 0 && $pass < 3} {
-    set file [open $::env(FLOW_DIR)/eco_route_rip.txt w]
-    puts $file $names
-    close $file
     write_db $::env(FLOW_DIR)/eco_route_pass$pass.odb
     exec env ECO_ROUTE_PASS=[expr {$pass + 1}] openroad -no_init -exit \
       -log $::env(FLOW_DIR)/logs/eco_route_pass[expr {$pass + 1}].log flow/eco_route.tcl >@ stdout 2>@ stderr
@@ -131,20 +106,20 @@ if {$pass ne "antenna"} {
 }
 
 # ANTENNAS
-# One round of diodes, followed by another pass of the router, as in the
-# detailed route stage. Only the nets that take a diode keep guides.
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    $net clearGuides
-  }
-}
+# Up to two rounds of diodes, each followed by another pass of the router, as
+# in the detailed route stage (E3's one round left 3 of 33 nets). Only the
+# nets that take a diode keep guides.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_thread_count 10
-set route_args [list -output_drc $reports/eco_route_antenna_drc.rpt -verbose 1]
-if {[check_antennas] > 0} {
+for {set round 1} {$round <= 2 && [check_antennas] > 0} {incr round} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      $net clearGuides
+    }
+  }
   repair_antennas sg13g2_antennanp -iterations 1
-  detailed_route {*}$route_args
+  detailed_route -output_drc $reports/eco_route_antenna_drc.rpt -verbose 1
 }
 check_antennas -report_file $reports/eco_antennas.rpt
 
