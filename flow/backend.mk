@@ -15,11 +15,13 @@ $(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/cts.odb
 $(FLOW_DIR)/detail_route.odb: $(FLOW_DIR)/global_route.odb
 
 # ECO ON ROUTED PARASITICS
-# Off by default: its last run (E3) routed its edits without violations but
-# the nets that it routed again detoured, and timing got worse.
-# ECO=1 puts it between detailed routing and fill.
-ECO ?= 0
+# Between detailed routing and fill (run record R9, run E6). ECO=0 leaves it
+# out and fills the database of detailed routing.
+ECO ?= 1
 export ECO
+# Diode rounds after the ECO's route (flow/eco_route.tcl says why none).
+ECO_DIODE_ROUNDS ?= 0
+export ECO_DIODE_ROUNDS
 ROUTED_ODB = $(if $(filter 1,$(ECO)),$(FLOW_DIR)/eco_route.odb,$(FLOW_DIR)/detail_route.odb)
 
 eco: $(FLOW_DIR)/eco_route.odb
@@ -30,8 +32,11 @@ $(FLOW_DIR)/stamps/eco_switch: FORCE
 $(FLOW_DIR)/stamps/eco.sum: FORCE
 	@scripts/stamp.sh $@ flow/eco.tcl flow/parasitics.tcl flow/extract.tcl flow/load.tcl flow/layer_rc.tcl flow/config.mk $(SDC_FILE) $(FLOW_SDC)
 
-$(FLOW_DIR)/stamps/eco_route.sum: FORCE
-	@scripts/stamp.sh $@ flow/eco_route.tcl flow/eco_rip.py flow/parasitics.tcl flow/extract.tcl flow/load.tcl flow/layer_rc.tcl flow/config.mk $(SDC_FILE) $(FLOW_SDC)
+$(FLOW_DIR)/stamps/eco_diodes: FORCE
+	@mkdir -p $(@D); echo "ECO_DIODE_ROUNDS=$(ECO_DIODE_ROUNDS)" | cmp -s - $@ || echo "ECO_DIODE_ROUNDS=$(ECO_DIODE_ROUNDS)" > $@
+
+$(FLOW_DIR)/stamps/eco_route.sum: $(FLOW_DIR)/stamps/eco_diodes FORCE
+	@scripts/stamp.sh $@ flow/eco_route.tcl flow/eco_rip.py flow/parasitics.tcl flow/extract.tcl flow/load.tcl flow/layer_rc.tcl flow/config.mk $(SDC_FILE) $(FLOW_SDC) $<
 
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/detail_route.odb
 $(FLOW_DIR)/eco_route.odb: $(FLOW_DIR)/eco.odb

@@ -106,13 +106,18 @@ if {$pass ne "antenna"} {
 }
 
 # ANTENNAS
-# Up to two rounds of diodes, each followed by another pass of the router, as
-# in the detailed route stage (E3's one round left 3 of 33 nets). Only the
-# nets that take a diode keep guides.
+# ECO_DIODE_ROUNDS rounds of diodes, each followed by another pass of the
+# router, as in the detailed route stage. Only the nets that take a diode keep
+# guides. The rounds are off by default: in E6 the first round put 117 diodes
+# on 55 nets, and its route stalled at 28 violations after 14 iterations
+# (diodes placed under kept wires, as new cells were in E3's first pass), with
+# its stubborn-tile iterations at four minutes each. Routing violations would
+# fail DRC, where antenna nets fail only the antenna check.
+set diode_rounds $::env(ECO_DIODE_ROUNDS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_thread_count 10
-for {set round 1} {$round <= 2 && [check_antennas] > 0} {incr round} {
+for {set round 1} {$round <= $diode_rounds && [check_antennas] > 0} {incr round} {
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       $net clearGuides
