@@ -14,6 +14,8 @@ proc take_up {mode in out args} {
 }
 if {$pass eq "antenna"} {
   load_stage eco_route_routed.odb
+} elseif {$pass eq "open"} {
+  load_stage eco_route_open.odb
 } elseif {$pass == 1} {
   # Cells over 0.5 um round each changed cell, on Metal1 to Metal3.
   take_up cells eco.odb eco_rip.odb ECO_RIP_BEFORE=$::env(FLOW_DIR)/detail_route.odb ECO_RIP_MARGIN=0.5
@@ -32,6 +34,23 @@ set_propagated_clock [all_clocks]
 source flow/parasitics.tcl
 
 if {$pass ne "antenna"} {
+  if {$pass eq "open"} {
+    # NETS LEFT OPEN
+    # A net that the ECO made before the incremental global route of its
+    # legalization began, and that legalization did not touch, has neither
+    # wires nor guides, and the router leaves it out (E6: five of the clock
+    # sink buffers' output nets, found by sign-off's parasitics check). A
+    # global route of the routed netlist routes only the nets without wires,
+    # which here are these alone.
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+      -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    set_global_routing_layer_adjustment Metal2 0.3
+    set_global_routing_layer_adjustment Metal3 0.2
+    set_global_routing_layer_adjustment Metal4 0.1
+    set_global_routing_layer_adjustment Metal5 0.1
+    global_route -congestion_iterations 0 -allow_congestion
+  }
+
   # DETAILED ROUTE
   # Only the nets that the edits touched are routed. The router routes every
   # net that has guides, and the guides of the global route stage are still on
@@ -92,6 +111,25 @@ if {$pass ne "antenna"} {
     write_db $::env(FLOW_DIR)/eco_route_pass$pass.odb
     exec env ECO_ROUTE_PASS=[expr {$pass + 1}] openroad -no_init -exit \
       -log $::env(FLOW_DIR)/logs/eco_route_pass[expr {$pass + 1}].log flow/eco_route.tcl >@ stdout 2>@ stderr
+    exit
+  }
+
+  # Every net with two or more pins must have wires now. The first time some
+  # have none, they get a pass of their own; the second time, the stage stops.
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend unrouted [$net getName]
+    }
+  }
+  if {[llength $unrouted] > 0} {
+    if {$pass eq "open"} {
+      error "ECO: [llength $unrouted] nets still have no wires: [join [lrange $unrouted 0 9] {, }]"
+    }
+    puts "ECO: [llength $unrouted] nets have no wires: [join [lrange $unrouted 0 9] {, }]"
+    write_db $::env(FLOW_DIR)/eco_route_open.odb
+    exec env ECO_ROUTE_PASS=open openroad -no_init -exit \
+      -log $::env(FLOW_DIR)/logs/eco_route_open.log flow/eco_route.tcl >@ stdout 2>@ stderr
     exit
   }
 
