@@ -126,7 +126,12 @@ First review
        lost setup, so it is not used. The ECOs of run record R8 (E3, E4) read
        -0.56 ns at slow, because their move of the BIST clock's root
        buffer brings the BIST registers' clock 0.69 ns earlier, and are
-       not used either. Open.
+       not used either. The ECO of run record R9 (E6) keeps the BIST
+       clock's insertion and repairs hold on the routed parasitics with
+       buffers, and sign-off (S3) reads hold met at every corner in both
+       modes: the worst at slow is +0.082 ns at the strip ``u_acc_r1``,
+       and the paths that its fast report lists (worst +0.045 ns) are
+       register inputs. Resolved by S3.
 
 Second review
 -------------

@@ -36,4 +36,5 @@ e2,2026-12-25,c42dd89,eco_route,-3.449,-68.75,0.037,,0,
 e3,2026-12-25,2ebc6ba,eco_route,-1.805,-18.64,-0.564,,2,
 e4,2026-12-25,b78bcb7,eco_route,-0.851,-6.01,-0.563,,159,
 e5,2026-12-25,67b86c7+,eco_route,-1.999,-17.46,-0.446,,0,
-e6,2026-12-25,cdd9eb0,eco_route,-0.249,-0.73,0.045,,0,
+e6,2026-12-25,cf97b70,eco_route,-0.249,-0.73,0.045,,0,
+s3,2026-12-25,f6543d9,signoff,-0.249,-0.73,0.045,0,0,1616000

@@ -9,26 +9,28 @@ a 64-bit valid/ready port. Per-cell configuration arrives over an 8-bit
 register ring on its own clock. The block is one flat macro, `solent_prd`,
 in IHP SG13G2 at 140 MHz, with twelve single-port SRAMs.
 
-![routed and filled layout, run D2](runs/routed.png)
+![routed and filled layout, run E6](runs/routed.png)
 
 **Status: not signed off.** The RTL is frozen. The floorplan was rebuilt
 round the data flow (run record R7): the strip columns stand on the south
 edge with channels sized from their mouth nets, and one open band along the
-north edge holds every port. The design is placed, its clock tree built,
-routed with no violation left by the router, filled and streamed, and the
-second full sign-off run (S2) has been made on it with `--record`. Its
-verdict is SIGNOFF FAIL; every failing item stands in `signoff/pending` with
-its figure. Setup at the slow corner misses by 0.993 ns at 9 of 23,929
-endpoints (S1: -2.493 ns at 1,414), hold misses by up to 0.155 ns at the
-BIST data inputs of one strip and by about 0.1 ns at a few register and scan
-inputs, 58 pins miss the slew limit and 16 the capacitance limit, 15 clock
-pins miss the clock slew limit (the worst behind the BIST clock gate), and 9
-nets break the antenna rule. Structure, crossings, the RTL register match,
-DRC with the density rules, LVS, power, IR drop, mutants and coverage pass.
-The project's own checks on the final database pass: utilization, taps,
-decap, spares, the clock tree, scan shift and the four-state reset. The ECO
-stage on routed parasitics was tried on this database three times (E2 to
-E4). None of its results is better than D2 on every item, so it is off.
+north edge holds every port. The design is placed, its clock tree built and
+routed (D2), then repaired on its routed parasitics by the ECO stage and
+routed again incrementally with no violation left (E6, run record R9),
+filled and streamed. The third full sign-off run (S3) was made on it with
+`--record`. Its verdict is SIGNOFF OPEN, not signed off: three items fail,
+each of which stands in `signoff/pending` with its figure. Setup at the slow
+corner misses by 0.249 ns at 4 of 23,929 endpoints (S2: -0.993 ns at 9):
+two strip read registers into the BIST's `fail_mask` (-0.249 and -0.200 ns)
+and two paths from `u_pair_product.old_select[1]` (-0.184 and -0.096 ns); 19
+pins miss the slew limit at
+slow and 2 the capacitance limit (S2: 58 and 16); and 55 nets break the
+antenna rule (S2: 9), because the ECO's diode round is off. Hold is met at
+every corner in both modes (worst +0.045 ns at fast), and so is the clock
+slew limit. Structure, crossings, the RTL register match, DRC with the
+density rules, LVS, power, IR drop, mutants and coverage pass. The project's
+own layout checks on the final database pass: utilization, the clock tree
+and strip lead, taps, decap and spares.
 
 ## Targets and results
 
@@ -36,15 +38,18 @@ Figures name the run that made them. Runs are recorded in `runs/runs.csv`
 with a note for each in `runs/`. P14, C5, G2 and D2 are placement, clock
 tree and spares, global route and detailed route at c6f1a44 (run record
 R7); S2 is the full sign-off run on the filled database of D2, at c42dd89.
+E6 is the ECO stage on D2 (run record R9, repair at e769fba, route at
+e769fba to cf97b70), and S3 the full sign-off run on its filled database,
+at f6543d9.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, slow corner (1.08 V, 125 C) | 7.14 ns, setup uncertainty 0.2 ns, 5% OCV | setup WNS -0.993 ns, 9 of 23,929 endpoints miss, TNS -2.83 ns (sign-off, maximum RC); the flow's own extraction of D2 reads the same | S2, D2 |
-| hold | met at every corner, uncertainty 0.05 ns | -0.155 ns at slow (BIST data into `u_acc_r1`), -0.061 ns at typical, -0.067 ns at fast in func; -0.131 ns at typical and -0.118 ns at fast in shift (from `scan_in[5]`) | S2 |
+| core clock, slow corner (1.08 V, 125 C) | 7.14 ns, setup uncertainty 0.2 ns, 5% OCV | setup WNS -0.249 ns, 4 of 23,929 endpoints miss, TNS -0.73 ns (sign-off, maximum RC), worst `u_acc_r2.dout[53]` to `u_mbist.fail_mask[8]`; the flow's own extraction of E6 reads the same (D2, S2: -0.993 ns at 9) | S3, E6 |
+| hold | met at every corner, uncertainty 0.05 ns | met in func and shift at every corner: worst +0.082 ns at slow (at the strip `u_acc_r1`), +0.072 ns at typical, +0.045 ns at fast (S2: -0.155 ns at slow) | S3 |
 | register-ring clock | 25 MHz, asynchronous | constrained; sdc, constrained and exceptions pass | S2 |
 | scan shift | 20 MHz, own mode | nine chains (8 x 1,368 or 1,369 on clk, 51 on ring_clk) shift through in simulation on the final database | `make check-scan` on D2, CI |
 | reset | no control output unknown after reset | four-state run passes on the final netlist (20 control bits known after each minimum reset) | `make check-reset` on D2, CI |
-| clock tree | one register tree, strips about 1.0 ns ahead at slow, fanout 8 | register spread 0.40 ns slow, strips 0.80 to 0.89 ns ahead at slow and 0.45 to 0.49 ns at fast after the tree; on the final database 0.83 to 0.92 and 0.46 to 0.50 ns (estimate on the flow's RC), 0.87 to 0.99 and 0.49 to 0.53 ns on the routed SPEF, so the clock tree check passes; sign-off's clock slew misses at 15 pins at typical, worst 306 ps against 150 at `u_mbist.bist_en[11]`, behind the BIST clock gate | C5, D2, S2, `make check-clock-tree` on D2 |
+| clock tree | one register tree, strips about 1.0 ns ahead at slow, fanout 8 | register spread 0.40 ns slow, strips 0.80 to 0.89 ns ahead at slow and 0.45 to 0.49 ns at fast after the tree; on the final database 0.83 to 0.92 and 0.46 to 0.50 ns (estimate on the flow's RC), 0.87 to 0.99 and 0.49 to 0.53 ns on the routed SPEF, so the clock tree check passes, and it passes on E6's final database too; sign-off's clock slew limit is met after the ECO's 14 sink buffers (S2: 15 pins, worst 306 ps against 150 at `u_mbist.bist_en[11]`) | C5, D2, S3, `make check-clock-tree` on D2 and E6 |
 | placed timing | within 5% of the period before the tree | +0.04 ns after detailed placement, +0.002 ns after the tree (slow, fitted RC) | P14, C5 |
 | port budgets | stream 3.2 ns, report 3.6 ns, ring 16 ns | in the SDC from the mean clock arrival; sdc passes | S2 |
 | search bound | all reports within 70,000 cycles | 64,679 cycles at 3 lanes | bench `+test=workload`, S2 |
@@ -55,11 +60,11 @@ R7); S2 is the full sign-off run on the filled database of D2, at c42dd89.
 | channels | mouth nets within the tracks of each channel | west 286 nets in 132.30 um, east 222 in 105.84 um; 48% to 83% of the horizontal tracks on the route's guides, no overflow | G2, `make mouth-usage` |
 | spares | every cell within 150 um of a group | 121 groups placed before the tree, every cell within 144.0 um | C5 |
 | supply taps | five per rail on TopMetal2 | five per rail; grid passes | S2 |
-| routing | Metal2 to Metal5 signals, no overflow | global route converges with no overflow; the router ends with no violation; routing passes | G2, D2, S2 |
-| antenna | clean | 9 nets over the ratio (S1: 62) | S2 |
-| power, static IR drop | 1.6% at the workload's power | workload 101.6 mW, 1.14% on VDD and 1.13% on VSS; BIST 102.9 mW, 1.16% | S2 |
+| routing | Metal2 to Metal5 signals, no overflow | global route converges with no overflow; the router ends with no violation, and so does the ECO's incremental route; routing passes | G2, D2, E6, S3 |
+| antenna | clean | 55 nets over the ratio on E6, whose ECO runs no diode round (S2 on D2: 9, S1: 62) | S3 |
+| power, static IR drop | 1.6% at the workload's power | workload 101.7 mW, 1.14% on VDD and 1.13% on VSS (S3); BIST 102.9 mW, 1.16% (S2) | S3, S2 |
 | RTL register match | every register paired | passes | S2 |
-| DRC, LVS, fill | clean | DRC passes on the whole streamed GDS with the project's fill, density rules included; LVS passes with spare and decap cells in | S2 |
+| DRC, LVS, fill | clean | DRC passes on the whole streamed GDS with the project's fill, density rules included; LVS passes with spare and decap cells and the ECO's buffers in | S3 |
 | decap | the bypass rule of Dally and Poulton, section 5.3.5 | 4,849 pF placed against 2,551 pF needed (1.90 times) | S2, `make check-decap` |
 
 ## RTL freeze
@@ -106,7 +111,7 @@ runs the model tests.
 | `make test` | the test command of CI: model tests, sign-off of lock, design, bench, mutants and coverage, the flow through global placement, the early sign-off, the floorplan check, the scan shift and the four-state reset run |
 | `python3 model/gen_cases.py` | regenerates every test case |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each saving its database in `build/flow/` |
-| `make cts`, `make route`, `make finish`, `make gds` | the later stages; with `ECO=1`, `make eco` repairs on routed parasitics and routes again ahead of fill |
+| `make cts`, `make route`, `make eco`, `make finish`, `make gds` | the later stages; `make eco` repairs on routed parasitics and routes again ahead of fill, and `ECO=0` leaves it out |
 | `make check-layout`, `make check-scan`, `make check-reset` | the project's own checks (each with a `-bad` target) |
 | `make signoff` | the full sign-off run and the project's checks |
 
@@ -115,29 +120,30 @@ when the content of their inputs changes.
 
 ## Open items
 
-- Sign-off run S2 (run record R7) fails; each failing item stands in
-  `signoff/pending` with its figure. Setup misses at 9 endpoints, mostly
-  the BIST's `fail_mask` registers, whose paths start at read registers in
-  the channels and cross the spine on wires that the final global route
-  left unrepaired (an `sg13g2_inv_1` driving 239 fF on the worst). Hold
-  misses at slow on the BIST data inputs of `u_acc_r1` (design review
-  DR-11) and at typical and fast on a few register inputs and on the
-  first flops of scan chain 5, whose input hold the flow never repairs,
-  because its SDC keeps func's false path on the scan inputs.
-- The ECO stage on routed parasitics (flow/eco.tcl, `make ECO=1`) is off
-  by default, and neither of its runs is used. E2 (run record R7) took
-  setup to -3.449 ns, because the resizer timed its edits on wire load
-  models and the route fell back to routing every net again. E3 (run
-  record R8) fixed both: its edits were timed on the extracted parasitics,
-  the route stayed incremental, and it ended with 2 routing violations and
-  3 antenna nets. But the 280 nets that its second routing pass took up
-  again detoured (up to 495 fF against 58 fF), and setup went to -1.805
-  ns and slow hold to -0.564 ns on the flow's extraction. E4 (stopped in
-  its third routing pass, R8) gave the taken-up nets direct guides, and
-  the detours went (setup -0.851 ns with 159 routing violations left).
-  Its slow hold stays at -0.563 ns, because the stage's move of the BIST
-  clock's root buffer brings the BIST registers' clock 0.69 ns earlier.
-  R8 gives the next attempt.
+- Sign-off run S3 (run record R9) fails on setup, slew and load, and
+  antennas; each stands in `signoff/pending` with its figure. Two of the
+  four setup misses are strip read registers into the BIST's `fail_mask`
+  registers on the BIST clock, and two start at
+  `u_pair_product.old_select[1]`. The slew misses are mostly strip data inputs
+  within 0.01 ns of the limit, which the ECO's own view had under it before
+  its route; the worst, `u_gs_a0_r0.u_macro/A_DIN[20]`, reads 0.84 ns
+  against 0.595 ns.
+- The ECO stage on routed parasitics (flow/eco.tcl, flow/eco_route.tcl,
+  flow/eco_rip.py) is on in `make`. Its repair sizes drivers, buffers strip
+  inputs and clock sinks over their slew limits, and repairs setup by
+  sizing and hold by buffers. Its route takes up only the kept wires that
+  stand in the way, over changed cells or next to a violation, and gives
+  them back their own guides, since a global route of a routed netlist
+  either sent nets far round (E3, E5) or through full gcells (E4). E6 routed
+  with no violation left in three passes and one more for five nets that the
+  repair had left without guides. Its diode round stalled at 28 routing
+  violations, so the diode rounds are off (`ECO_DIODE_ROUNDS ?= 0`) and the
+  55 antenna nets stand. The next step is to take up the kept wires over the
+  diodes, as over new cells, before the diode route.
+- The repair's buffers are made before the incremental global route of its
+  legalization begins, so a net that legalization does not touch gets no
+  guides; the route's last pass catches such nets (E6: five), and starting
+  the incremental route before the edits would avoid them.
 - The clock tree check reported a fast lead of 0.82 to 0.87 ns on S2's
   final database, because it estimated with the platform's single RC
   while the tree was built on the flow's fitted RC. It failed the tree
@@ -150,13 +156,9 @@ when the content of their inputs changes.
   branches below their common point. By estimate (5% of about 4 ns on each
   side, less the 0.12 ns that common-path pessimism removal gives back)
   that costs a register path about 0.3 ns at slow.
-- Clock slew at 15 pins behind the BIST clock gate: its `sg13g2_slgcp_1`
-  drives 154 fF to the first buffer of its subtree, which the tree placed
-  954 um away. The ECO stage moves that buffer beside the gate, but E3 is
-  not used, so the miss stands in S2.
-- Antennas: two diode rounds after detailed routing took the count from
-  102 to 9; the jumper rounds mended none of the 9, and each round reruns
-  the router for 20 to 35 minutes.
+- Antennas: two diode rounds after detailed routing took D2's count from
+  102 to 9; the jumper rounds mended none of the 9. The ECO's reroute of
+  about 2,100 nets left 55 on E6, and its own diode round is off (above).
 - Two users on one preamble are rarely both found. Equal users 64
   hypotheses apart cancel each other's large-hop term, so the metric peaks
   between them (design review R2-1, and the second half of DR-1). The model
