@@ -15,19 +15,29 @@ $(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/cts.odb
 $(FLOW_DIR)/detail_route.odb: $(FLOW_DIR)/global_route.odb
 
 # ECO ON ROUTED PARASITICS
-# Between detailed routing and fill (run record R9, run E6). ECO=0 leaves it
+# Between detailed routing and fill (run records R9 and R10). ECO=0 leaves it
 # out and fills the database of detailed routing.
 ECO ?= 1
 export ECO
 # Diode rounds after the ECO's route (flow/eco_route.tcl says why none).
 ECO_DIODE_ROUNDS ?= 0
 export ECO_DIODE_ROUNDS
-ROUTED_ODB = $(if $(filter 1,$(ECO)),$(FLOW_DIR)/eco_route.odb,$(FLOW_DIR)/detail_route.odb)
+# Rounds of the ECO (run record R10). Round 1 edits the detailed route
+# stage's database and routes the edits. Each even round runs the same edits
+# again on the routed database of the round before, now on its extracted
+# parasitics, adds a round of diodes (flow/eco_diodes.tcl) and routes them
+# the same way. Each odd round after the first is a round of diodes alone, on
+# what the route before left over the antenna ratio; with none left it
+# copies the round before. Each round has a folder of its own.
+ECO_ROUNDS ?= 5
+ECO_ROUTED = $(if $(filter 1,$(ECO_ROUNDS)),eco_route.odb,eco$(ECO_ROUNDS)/eco_route.odb)
+export ECO_ROUTED
+ROUTED_ODB = $(if $(filter 1,$(ECO)),$(FLOW_DIR)/$(ECO_ROUTED),$(FLOW_DIR)/detail_route.odb)
 
-eco: $(FLOW_DIR)/eco_route.odb
+eco: $(ROUTED_ODB)
 
 $(FLOW_DIR)/stamps/eco_switch: FORCE
-	@mkdir -p $(@D); echo "ECO=$(ECO)" | cmp -s - $@ || echo "ECO=$(ECO)" > $@
+	@mkdir -p $(@D); echo "ECO=$(ECO) ECO_ROUNDS=$(ECO_ROUNDS)" | cmp -s - $@ || echo "ECO=$(ECO) ECO_ROUNDS=$(ECO_ROUNDS)" > $@
 
 $(FLOW_DIR)/stamps/eco.sum: FORCE
 	@scripts/stamp.sh $@ flow/eco.tcl flow/parasitics.tcl flow/extract.tcl flow/load.tcl flow/layer_rc.tcl flow/config.mk $(SDC_FILE) $(FLOW_SDC)
@@ -38,8 +48,50 @@ $(FLOW_DIR)/stamps/eco_diodes: FORCE
 $(FLOW_DIR)/stamps/eco_route.sum: $(FLOW_DIR)/stamps/eco_diodes FORCE
 	@scripts/stamp.sh $@ flow/eco_route.tcl flow/eco_rip.py flow/parasitics.tcl flow/extract.tcl flow/load.tcl flow/layer_rc.tcl flow/config.mk $(SDC_FILE) $(FLOW_SDC) $<
 
+$(FLOW_DIR)/stamps/eco_diodes.sum: FORCE
+	@scripts/stamp.sh $@ flow/eco_diodes.tcl flow/load.tcl flow/layer_rc.tcl flow/config.mk $(SDC_FILE) $(FLOW_SDC)
+
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/detail_route.odb
 $(FLOW_DIR)/eco_route.odb: $(FLOW_DIR)/eco.odb
+
+# Round N reads round N-1's routed database ($(2)), as the detailed route
+# of its folders; $(3) lists the earlier databases that hold guides.
+define eco_edit_round
+$(FLOW_DIR)/eco$(1)_edit/eco.odb: $(FLOW_DIR)/stamps/eco.sum $(FLOW_DIR)/$(2)
+	mkdir -p $$(@D)/logs $$(@D)/reports
+	ln -sfn ../$(2) $$(@D)/detail_route.odb
+	FLOW_DIR=$$(@D) $$(OPENROAD) -log $$(@D)/logs/eco.log flow/eco.tcl
+
+$(FLOW_DIR)/eco$(1)/eco.odb: $(FLOW_DIR)/stamps/eco_diodes.sum $(FLOW_DIR)/eco$(1)_edit/eco.odb
+	mkdir -p $$(@D)/logs $$(@D)/reports
+	ECO_DIODES_IN=eco$(1)_edit/eco.odb ECO_DIODES_OUT=eco$(1)/eco.odb ECO_GUIDE_SOURCES="$(3)" \
+		$$(OPENROAD) -log $$(@D)/logs/eco_diodes.log flow/eco_diodes.tcl
+
+$(FLOW_DIR)/eco$(1)/eco_route.odb: $(FLOW_DIR)/stamps/eco_route.sum $(FLOW_DIR)/eco$(1)/eco.odb
+	ln -sfn ../$(2) $$(@D)/detail_route.odb
+	FLOW_DIR=$$(@D) $$(OPENROAD) -log $$(@D)/logs/eco_route.log flow/eco_route.tcl
+endef
+
+define eco_diode_round
+$(FLOW_DIR)/eco$(1)/eco.odb: $(FLOW_DIR)/stamps/eco_diodes.sum $(FLOW_DIR)/$(2)
+	mkdir -p $$(@D)/logs $$(@D)/reports
+	ECO_DIODES_IN=$(2) ECO_DIODES_OUT=eco$(1)/eco.odb ECO_GUIDE_SOURCES="$(3)" \
+		$$(OPENROAD) -log $$(@D)/logs/eco_diodes.log flow/eco_diodes.tcl
+
+$(FLOW_DIR)/eco$(1)/eco_route.odb: $(FLOW_DIR)/stamps/eco_route.sum $(FLOW_DIR)/eco$(1)/eco.odb
+	ln -sfn ../$(2) $$(@D)/detail_route.odb
+	if grep -q '^0$$$$' $$(@D)/eco.diodes; then \
+		cp $(FLOW_DIR)/$(2) $$@; \
+		cp $(FLOW_DIR)/$(dir $(2))reports/eco_antennas.rpt $$(@D)/reports/eco_antennas.rpt; \
+	else \
+		FLOW_DIR=$$(@D) $$(OPENROAD) -log $$(@D)/logs/eco_route.log flow/eco_route.tcl; \
+	fi
+endef
+
+$(eval $(call eco_edit_round,2,eco_route.odb,eco.odb))
+$(eval $(call eco_diode_round,3,eco2/eco_route.odb,eco2/eco.odb eco.odb))
+$(eval $(call eco_edit_round,4,eco3/eco_route.odb,eco3/eco.odb eco2/eco.odb eco.odb))
+$(eval $(call eco_diode_round,5,eco4/eco_route.odb,eco4/eco.odb eco3/eco.odb eco2/eco.odb eco.odb))
 
 # FILL
 finish: $(FLOW_DIR)/final.odb

@@ -1,7 +1,8 @@
 source flow/load.tcl
 set ::clock_tree_built 1
 if {$::env(ECO)} {
-  load_stage eco_route.odb
+  # The last ECO round's routed database (flow/backend.mk).
+  load_stage $::env(ECO_ROUTED)
 } else {
   load_stage detail_route.odb
 }
