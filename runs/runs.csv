@@ -38,3 +38,7 @@ e4,2026-12-25,b78bcb7,eco_route,-0.851,-6.01,-0.563,,159,
 e5,2026-12-25,67b86c7+,eco_route,-1.999,-17.46,-0.446,,0,
 e6,2026-12-25,cf97b70,eco_route,-0.249,-0.73,0.045,,0,
 s3,2026-12-25,f6543d9,signoff,-0.249,-0.73,0.045,0,0,1616000
+e7,2026-12-25,63b4125,eco_round_2,-0.168,-0.33,0.049,,0,
+e8,2026-12-25,63b4125,eco_round_3,-0.136,-0.29,0.049,,1,
+e9,2026-12-25,63b4125,eco_round_4,-0.135,-0.28,0.050,,0,
+e10,2026-12-26,63b4125,eco_round_5,-0.126,-0.27,0.050,,0,

@@ -1,0 +1,128 @@
+R10: ECO rounds on the routed database (E7 to E10)
+==================================================
+
+Run record R9 left three items of sign-off run S3 on E6 open: setup at slow
+(-0.249 ns at 4 endpoints), 19 slew and 2 capacitance pins at slow, and 55
+antenna nets. The flow's extraction of E6 read the same figures as
+sign-off's, pin for pin, so the repair can be judged on the routed database
+itself. Each miss was on a net that the ECO's route had taken up and routed
+again, by area, after the repair's view (Steiner estimates for changed nets)
+had put it under its limit.
+
+This record covers the ECO rounds of commit 63b4125 (``flow/backend.mk``,
+``flow/eco_diodes.tcl``) and runs E7 to E10, made by ``make`` in the main
+build folder at six threads and ten for the router, on E6 as round 1.
+
+Rounds
+------
+
+Round 1 is the ECO of R9 (E6). After it:
+
+- an even round runs ``flow/eco.tcl`` again, unchanged, in a folder of its
+  own whose detailed route is the round before's routed database. The
+  edits (clock sink buffers, driver sizing, strip input buffers, setup
+  sizing and pin swaps with a 0.1 ns margin, hold buffers with 0.05 ns) now
+  see the extracted parasitics of a routed database, not estimates;
+- ``flow/eco_diodes.tcl`` then puts one round of diodes on the nets over
+  the antenna ratio (checked on their routed wires), takes the wires of the
+  nets that took one, and gives every net without guides the guides that it
+  holds in the earliest database that has some (the global route stage's,
+  kept in round 1's ``eco.odb``, or a later round's incremental route);
+- ``flow/eco_route.tcl`` routes it as in R9: the kept wires within 0.5 um of
+  every changed cell, diodes included, are taken up with their guides, then
+  up to three passes and a pass for nets left open;
+- an odd round after the first is the diodes and the route alone, on what
+  the route before left over the ratio; with no net over it, it copies the
+  database of the round before.
+
+``ECO_ROUNDS ?= 5`` in ``make``; fill reads the last round's database.
+Taking up the kept wires over the diodes before their route is what E6's
+diode round lacked: it stalled at 28 routing violations with 117 diodes
+under kept wires.
+
+Runs
+----
+
+Figures are from the flow's extraction of each round's routed database
+(``ecoN/reports/eco_timing.rpt``, ``eco_drv.rpt`` and ``eco_antennas.rpt``),
+slow corner unless named.
+
+=====  =====  ===========================================  ==============  ==============
+run    round  edits                                        taken up,       routing
+                                                           routed          violations by
+                                                                           pass
+=====  =====  ===========================================  ==============  ==============
+E7     2      1 clock sink buffer, 12 drivers sized, 3     858, 991        50, 58, 0;
+              strip input buffers, 8 cells sized and 12                    open pass 1 net
+              pin swaps for setup, 15 hold buffers; 122
+              diodes on 58 nets
+E8     3      28 diodes on 22 nets                         201, 232        22, 4, 1
+E9     4      6 drivers sized, 3 strip input buffers, 4    (not read),     6, 2, 0
+              cells sized and 10 pin swaps for setup, 1    292
+              hold buffer; 22 diodes on 14 nets
+E10    5      6 diodes on 5 nets                           47, 61          0
+=====  =====  ===========================================  ==============  ==============
+
+==========================  ==========  ==========  ==========  ==========  ==========
+item                        E6          E7          E8          E9          E10
+==========================  ==========  ==========  ==========  ==========  ==========
+setup WNS                   -0.249 ns   -0.168 ns   -0.136 ns   -0.135 ns   -0.126 ns
+setup TNS                   -0.73 ns    -0.33 ns    -0.29 ns    -0.28 ns    -0.27 ns
+hold WNS slow               +0.082 ns   +0.076 ns   +0.072 ns   +0.070 ns   +0.070 ns
+hold WNS fast               +0.045 ns   +0.049 ns   +0.049 ns   +0.050 ns   +0.050 ns
+slew pins                   19          9           8           3           5
+capacitance pins            2           0           2           0           0
+antenna nets                55          22          10          5           3
+routing violations          0           0           1           0           0
+==========================  ==========  ==========  ==========  ==========  ==========
+
+Wall time at six threads (ten for the router): E7 76 minutes, E8 54, E9 47,
+E10 22. E8's third pass ended with one Metal5 short (``net39772`` against
+``gs_dout[184]`` at (790.24, 504.74) um) after 60 stubborn-tile iterations;
+``flow/eco_route.tcl`` writes its database after the third pass whatever
+is left, so E8 carried it. E9's first pass reported it with the round's own
+violations, its second pass took both nets up, and E9 ended with none.
+That the route stage does not stop on a violation left after its last pass
+is a weakness of the stage: here the next round mended it, and sign-off's
+DRC would have failed it.
+
+Antennas
+--------
+
+Each round's diodes mend the nets they go on, but the nets that its route
+takes up round them and routes again break the ratio anew at about 3% to 4%
+of the nets routed (E8: 8 new nets of 232 routed; E7: 16 new of 991). Of
+E10's 3 nets, 2 are new and 1 (``gs_dout[226]``) was also over the ratio
+after E9. The count falls by about half per round, so by that rate two or
+three more rounds of diodes would be needed to reach none; the router does
+not take the antenna rule into account.
+
+Setup
+-----
+
+The repair's own view had every endpoint at +0.047 ns or better after its
+sizing in E7 and at +0.101 ns or better in E9; the routed databases read
+-0.168 ns and -0.135 ns. In E9 the gap stands also at endpoints whose
+routed slack the round left as it was: ``u_pair_product.result_hop[63]``
+reads -0.12 ns after E8 and after E9, and the repair counted it met. The
+cause is not proven. By reasoning, the resizer estimates each net that a
+sizing or pin swap touches again from its incremental global route instead
+of the extracted wires, which reads the long strip and channel nets short.
+A sizing loop that keeps the extracted parasitics of the nets it does not
+reroute (swapping masters and timing on the SPEF), and takes a move only
+where that timing gains, is the next step; it was not written in this
+session. The worst path of E10, ``u_gs_a0_r1.dout[33]`` to
+``u_group_combiner.write_word[0][15]``, starts at a strip read register
+whose output drives 0.383 pF to seven loads (1.10 ns).
+
+Slew
+----
+
+The strip inputs over the limit after each round are not those of the
+round before: each round's repair puts them under the limit on its view,
+and the nets that its route takes up by area come out a few per cent longer.
+E10's worst, ``u_pwr_r1.u_macro/A_BIST_ADDR[6]`` at 0.66 ns against 0.60 ns,
+is a BIST address net; the other four are within 0.01 ns of the limit. A
+margin in the repair (strip inputs over 0.9 of their limit) would need a
+change to ``flow/eco.tcl``, which runs in every round.
+
