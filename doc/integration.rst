@@ -8,10 +8,11 @@ TopMetal2 taps. Everything below is what the chip needs from the block and
 what it must give it. The views are built from the final database by
 ``make views`` (section Views).
 
-The block is not yet signed off. The latest full sign-off run (S2, run record
-R7) fails setup at the slow corner inside the block (-0.993 ns) among other
-items, and the README lists them all. Figures below name the run that made
-them, and a figure that no run has made yet says so.
+The block is not yet signed off. The latest full sign-off run (S4, run record
+R10) fails setup at the slow corner inside the block (-0.126 ns at 3
+endpoints), the slew limit at 4 strip input pins at slow and 1 at fast, and
+the antenna rule on 3 nets; the README lists the open items. Figures below
+name the run that made them, and a figure that no run has made yet says so.
 
 Interfaces
 ----------
@@ -236,17 +237,17 @@ ideal supply at the taps, is smaller:
      - drop
      - run
    * - search workload
-     - 101.6 mW
+     - 101.7 mW
      - 1.14% (13.7 mV)
-     - S2
+     - S4
    * - BIST
-     - 102.9 mW
+     - 103.0 mW
      - 1.16% (13.9 mV)
-     - S2 (BIST configuration)
+     - S4 (BIST configuration)
    * - BIST, the larger, at 1.25 times and scaled linearly
-     - 128.6 mW
+     - 128.8 mW
      - 1.45% (17.4 mV)
-     - derived from S2
+     - derived from S4
 
 The block therefore takes 1.45% of the chip's 2%, and the chip's grid may
 drop at most the remaining 0.55% or so (6.6 mV at 1.2 V) between its supply

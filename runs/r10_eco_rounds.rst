@@ -11,7 +11,10 @@ had put it under its limit.
 
 This record covers the ECO rounds of commit 63b4125 (``flow/backend.mk``,
 ``flow/eco_diodes.tcl``) and runs E7 to E10, made by ``make`` in the main
-build folder at six threads and ten for the router, on E6 as round 1.
+build folder at six threads and ten for the router, on E6 as round 1. E9
+and E10 were made at 63b4125. E7 and E8 were made from the working tree
+just before it, whose rules for rounds 2 and 3 were written out one by one
+with the same commands and scripts as the generated rules of 63b4125.
 
 Rounds
 ------
@@ -104,16 +107,35 @@ The repair's own view had every endpoint at +0.047 ns or better after its
 sizing in E7 and at +0.101 ns or better in E9; the routed databases read
 -0.168 ns and -0.135 ns. In E9 the gap stands also at endpoints whose
 routed slack the round left as it was: ``u_pair_product.result_hop[63]``
-reads -0.12 ns after E8 and after E9, and the repair counted it met. The
-cause is not proven. By reasoning, the resizer estimates each net that a
-sizing or pin swap touches again from its incremental global route instead
-of the extracted wires, which reads the long strip and channel nets short.
-A sizing loop that keeps the extracted parasitics of the nets it does not
-reroute (swapping masters and timing on the SPEF), and takes a move only
-where that timing gains, is the next step; it was not written in this
-session. The worst path of E10, ``u_gs_a0_r1.dout[33]`` to
-``u_group_combiner.write_word[0][15]``, starts at a strip read register
-whose output drives 0.383 pF to seven loads (1.10 ns).
+reads -0.12 ns after E8 and after E9, and the repair counted it met.
+
+A probe of E10, outside the flow, loaded its routed database with the
+flow's SPEF, set up the global router as ``flow/eco.tcl`` does, ran
+``repair_timing -setup -setup_margin 0.1`` and then read the same SPEF again
+(slow corner, setup WNS):
+
+=============================  =====================  =====================
+step                           sequence sizeup        sequence sizeup,swap
+=============================  =====================  =====================
+start, on the SPEF             -0.126 ns              -0.126 ns
+after pass 1, repair's view    +0.083 ns              +0.103 ns
+pass 1, SPEF read again        -0.070 ns              -0.019 ns
+pass 2, SPEF read again        -0.037 ns              -0.021 ns
+pass 3, SPEF read again        +0.008 ns              +0.015 ns
+pass 4, SPEF read again        +0.042 ns              +0.044 ns
+=============================  =====================  =====================
+
+So the repair's own view is optimistic by 0.12 to 0.15 ns on this database
+before any route: the nets that a sizing or pin swap touches are estimated
+again, not taken from the extraction, and that reads them short. With the
+SPEF read again after each pass, four passes of sizing reach +0.04 ns on
+the SPEF with no cell added. The probe does not legalize or route, so the
+gain after the route is not known. That loop in ``flow/eco.tcl`` is the
+next step; it changes the edits of every round, so all five rounds run
+again; they were not run after S4. The worst path of E10,
+``u_gs_a0_r1.dout[33]`` to ``u_group_combiner.write_word[0][15]``, starts
+at a strip read register whose output drives 0.383 pF to seven loads
+(1.10 ns).
 
 Slew
 ----
@@ -126,3 +148,47 @@ is a BIST address net; the other four are within 0.01 ns of the limit. A
 margin in the repair (strip inputs over 0.9 of their limit) would need a
 change to ``flow/eco.tcl``, which runs in every round.
 
+Sign-off run S4
+---------------
+
+``make signoff SIGNOFF_ARGS=--record`` on E10's filled database, at
+6f13fbf (fill and stream-out remade for the last round's database). The
+verdict is SIGNOFF OPEN (not signed off): 26 groups pass, and antenna,
+slack and electrical fail on their pending rows. From the log::
+
+   OPEN  antenna      0 of 1 items passed
+           fail nets: 3 nets break an antenna rule: net42624 on Metal4 at u_pwr_r1.u_macro/A_DIN[22] (ratio 309.80, at most 200.00), net43612 on Metal3 at u_pwr_r1.u_macro/A_ADDR[5] (ratio 247.47, at most 200.00), gs_dout[226] on Metal3 at u_gs_a0_r1.dout[35]$_DFF_P_/SCD (ratio 243.64, at most 200.00)
+   OPEN  electrical   15 of 19 items passed
+           fail slew/func/slow_1p08V_125C: 4 pins over; worst u_pwr_r1.u_macro/A_BIST_ADDR[6] 0.6639 ns (at most 0.5952), u_gs_a1_r2.u_macro/A_DIN[62] 0.6003 ns (at most 0.5952)
+           fail slew/func/fast_1p32V_m40C: 1 pins over; worst u_acc_r0.u_macro/A_DIN[48] 0.387 ns (at most 0.38)
+           (and the same two in shift)
+   OPEN  slack        35 of 36 items passed
+           fail setup/func/slow_1p08V_125C: -0.12557 ns (at least 0), u_gs_a0_r1.dout[33]$_DFF_P_/Q to u_group_combiner.write_word[0][15]$_DFF_P_/D; 3 of 23929 endpoints miss, by 0.2748 ns in all
+   PASS  lvs          11 of 11 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF OPEN solent_prd (not signed off): 26 passed; open: antenna, slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+============================  ======================  ======================
+item                          S3 (E6)                 S4 (E10)
+============================  ======================  ======================
+setup, slow                   -0.249 ns, 4 endpoints  -0.126 ns, 3 endpoints
+setup TNS, slow               -0.73 ns                -0.27 ns
+hold, slow / typical / fast   +0.082 / +0.072 /       +0.070 / +0.067 /
+                              +0.045 ns               +0.050 ns
+slew pins, slow / fast        19 / 4                  4 / 1
+capacitance pins, slow        2                       0
+antenna nets                  55                      3
+routing, DRC, LVS             pass                    pass
+power, IR drop (workload)     101.7 mW, 1.14%         101.7 mW, 1.14%
+BIST power, IR drop           not recorded            103.0 mW, 1.16%
+============================  ======================  ======================
+
+Hold is met in func and shift at every corner (the worst hold paths are
+the same in both modes). The project's own checks on the final database
+pass in the same ``make signoff``: utilization 56.7%; strip clock lead
+0.83 to 0.92 ns at slow and 0.46 to 0.50 ns at fast; five TopMetal2 taps
+per rail; decap 4,831 pF against 2,554 pF; every cell within 144.4 um of a
+spare group; nine scan chains shift; 20 control bits known after each
+minimum reset. The flow's extraction of E10 read the same setup figure and
+the same antenna nets as sign-off; it counted five slew pins at slow where
+sign-off counts four at slow and one at fast.

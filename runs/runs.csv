@@ -42,3 +42,4 @@ e7,2026-12-25,63b4125,eco_round_2,-0.168,-0.33,0.049,,0,
 e8,2026-12-25,63b4125,eco_round_3,-0.136,-0.29,0.049,,1,
 e9,2026-12-25,63b4125,eco_round_4,-0.135,-0.28,0.050,,0,
 e10,2026-12-26,63b4125,eco_round_5,-0.126,-0.27,0.050,,0,
+s4,2026-12-26,6f13fbf,signoff,-0.126,-0.27,0.050,0,0,1617440

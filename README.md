@@ -9,28 +9,28 @@ a 64-bit valid/ready port. Per-cell configuration arrives over an 8-bit
 register ring on its own clock. The block is one flat macro, `solent_prd`,
 in IHP SG13G2 at 140 MHz, with twelve single-port SRAMs.
 
-![routed and filled layout, run E6](runs/routed.png)
+![routed and filled layout, run E10](runs/routed.png)
 
 **Status: not signed off.** The RTL is frozen. The floorplan was rebuilt
 round the data flow (run record R7): the strip columns stand on the south
 edge with channels sized from their mouth nets, and one open band along the
 north edge holds every port. The design is placed, its clock tree built and
-routed (D2), then repaired on its routed parasitics by the ECO stage and
-routed again incrementally with no violation left (E6, run record R9),
-filled and streamed. The third full sign-off run (S3) was made on it with
-`--record`. Its verdict is SIGNOFF OPEN, not signed off: three items fail,
-each of which stands in `signoff/pending` with its figure. Setup at the slow
-corner misses by 0.249 ns at 4 of 23,929 endpoints (S2: -0.993 ns at 9):
-two strip read registers into the BIST's `fail_mask` (-0.249 and -0.200 ns)
-and two paths from `u_pair_product.old_select[1]` (-0.184 and -0.096 ns); 19
-pins miss the slew limit at
-slow and 2 the capacitance limit (S2: 58 and 16); and 55 nets break the
-antenna rule (S2: 9), because the ECO's diode round is off. Hold is met at
-every corner in both modes (worst +0.045 ns at fast), and so is the clock
-slew limit. Structure, crossings, the RTL register match, DRC with the
-density rules, LVS, power, IR drop, mutants and coverage pass. The project's
-own layout checks on the final database pass: utilization, the clock tree
-and strip lead, taps, decap and spares.
+routed (D2), then repaired on its routed parasitics by the ECO stage in five
+rounds, each routed again incrementally (E6, run record R9; E7 to E10, run
+record R10), filled and streamed. The fourth full sign-off run (S4) was made
+on E10 with `--record`. Its verdict is SIGNOFF OPEN, not signed off: three
+items fail, each of which stands in `signoff/pending` with its figure.
+Setup at the slow corner misses by 0.126 ns at 3 of 23,929 endpoints, TNS
+-0.27 ns (S3 on E6: -0.249 ns at 4); 4 strip input pins miss the slew limit
+at slow (worst 0.66 ns against 0.595 ns, the other three within 0.01 ns)
+and 1 at fast (0.387 ns against 0.38 ns), and no pin the capacitance limit
+(S3: 19 and 2); 3 nets break the antenna rule (S3: 55). Hold is met at every
+corner in both modes, and so is the clock slew limit.
+Structure, crossings, the RTL register match, DRC with the density rules,
+LVS, power, IR drop, mutants and coverage pass. The project's own layout
+checks on E10's final database pass: utilization, the clock tree and strip
+lead, taps, decap and spares, and so do scan shift and the four-state reset
+run.
 
 ## Targets and results
 
@@ -40,16 +40,18 @@ tree and spares, global route and detailed route at c6f1a44 (run record
 R7); S2 is the full sign-off run on the filled database of D2, at c42dd89.
 E6 is the ECO stage on D2 (run record R9, repair at e769fba, route at
 e769fba to cf97b70), and S3 the full sign-off run on its filled database,
-at f6543d9.
+at f6543d9. E7 to E10 are ECO rounds 2 to 5 on E6, made by `make` at
+63b4125 (run record R10), and S4 the full sign-off run on E10's filled
+database, at 6f13fbf.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, slow corner (1.08 V, 125 C) | 7.14 ns, setup uncertainty 0.2 ns, 5% OCV | setup WNS -0.249 ns, 4 of 23,929 endpoints miss, TNS -0.73 ns (sign-off, maximum RC), worst `u_acc_r2.dout[53]` to `u_mbist.fail_mask[8]`; the flow's own extraction of E6 reads the same (D2, S2: -0.993 ns at 9) | S3, E6 |
-| hold | met at every corner, uncertainty 0.05 ns | met in func and shift at every corner: worst +0.082 ns at slow (at the strip `u_acc_r1`), +0.072 ns at typical, +0.045 ns at fast (S2: -0.155 ns at slow) | S3 |
+| core clock, slow corner (1.08 V, 125 C) | 7.14 ns, setup uncertainty 0.2 ns, 5% OCV | setup WNS -0.126 ns, 3 of 23,929 endpoints miss, TNS -0.27 ns (sign-off, maximum RC), worst `u_gs_a0_r1.dout[33]` to `u_group_combiner.write_word[0][15]`; the flow's own extraction of E10 reads the same (S3 on E6: -0.249 ns at 4; S2 on D2: -0.993 ns at 9) | S4, E10 |
+| hold | met at every corner, uncertainty 0.05 ns | met in func and shift at every corner: worst +0.070 ns at slow, +0.067 ns at typical, +0.050 ns at fast (S2: -0.155 ns at slow) | S4 |
 | register-ring clock | 25 MHz, asynchronous | constrained; sdc, constrained and exceptions pass | S2 |
 | scan shift | 20 MHz, own mode | nine chains (8 x 1,368 or 1,369 on clk, 51 on ring_clk) shift through in simulation on the final database | `make check-scan` on D2, CI |
 | reset | no control output unknown after reset | four-state run passes on the final netlist (20 control bits known after each minimum reset) | `make check-reset` on D2, CI |
-| clock tree | one register tree, strips about 1.0 ns ahead at slow, fanout 8 | register spread 0.40 ns slow, strips 0.80 to 0.89 ns ahead at slow and 0.45 to 0.49 ns at fast after the tree; on the final database 0.83 to 0.92 and 0.46 to 0.50 ns (estimate on the flow's RC), 0.87 to 0.99 and 0.49 to 0.53 ns on the routed SPEF, so the clock tree check passes, and it passes on E6's final database too; sign-off's clock slew limit is met after the ECO's 14 sink buffers (S2: 15 pins, worst 306 ps against 150 at `u_mbist.bist_en[11]`) | C5, D2, S3, `make check-clock-tree` on D2 and E6 |
+| clock tree | one register tree, strips about 1.0 ns ahead at slow, fanout 8 | register spread 0.40 ns slow, strips 0.80 to 0.89 ns ahead at slow and 0.45 to 0.49 ns at fast after the tree; on E10's final database 0.83 to 0.92 ns at slow and 0.46 to 0.50 ns at fast (estimate on the flow's RC), so the clock tree check passes; sign-off's clock slew limit is met after the ECO's sink buffers (S2: 15 pins, worst 306 ps against 150 at `u_mbist.bist_en[11]`) | C5, S4, `make check-clock-tree` on E10 |
 | placed timing | within 5% of the period before the tree | +0.04 ns after detailed placement, +0.002 ns after the tree (slow, fitted RC) | P14, C5 |
 | port budgets | stream 3.2 ns, report 3.6 ns, ring 16 ns | in the SDC from the mean clock arrival; sdc passes | S2 |
 | search bound | all reports within 70,000 cycles | 64,679 cycles at 3 lanes | bench `+test=workload`, S2 |
@@ -58,14 +60,14 @@ at f6543d9.
 | size | about 32,000 cells (locked limit 64,000) | 70,914 logic cells at 3 lanes; size passes against the locked limit | P4 synthesis, S2 |
 | outline | 1.5:1, 56% utilization when routed | core 2,625.12 x 1,750.14 um (4.59 mm2), die 4.69 mm2; 52.3% placed, 57% routed | P14, D2 |
 | channels | mouth nets within the tracks of each channel | west 286 nets in 132.30 um, east 222 in 105.84 um; 48% to 83% of the horizontal tracks on the route's guides, no overflow | G2, `make mouth-usage` |
-| spares | every cell within 150 um of a group | 121 groups placed before the tree, every cell within 144.0 um | C5 |
+| spares | every cell within 150 um of a group | 121 groups placed before the tree, every cell within 144.0 um after the tree and within 144.4 um on E10's final database | C5, `make check-spares` on E10 |
 | supply taps | five per rail on TopMetal2 | five per rail; grid passes | S2 |
-| routing | Metal2 to Metal5 signals, no overflow | global route converges with no overflow; the router ends with no violation, and so does the ECO's incremental route; routing passes | G2, D2, E6, S3 |
-| antenna | clean | 55 nets over the ratio on E6, whose ECO runs no diode round (S2 on D2: 9, S1: 62) | S3 |
-| power, static IR drop | 1.6% at the workload's power | workload 101.7 mW, 1.14% on VDD and 1.13% on VSS (S3); BIST 102.9 mW, 1.16% (S2) | S3, S2 |
+| routing | Metal2 to Metal5 signals, no overflow | global route converges with no overflow; the router ends with no violation, and so does each ECO round's incremental route except E8, whose one short E9 mended; routing passes | G2, D2, E6 to E10, S4 |
+| antenna | clean | 3 nets over the ratio on E10 after four rounds of diodes in the ECO (E6: 55, S2 on D2: 9, S1: 62) | S4 |
+| power, static IR drop | 1.6% at the workload's power | workload 101.7 mW, 1.14% on VDD and 1.13% on VSS; BIST 103.0 mW, 1.16% on VDD and 1.14% on VSS | S4 |
 | RTL register match | every register paired | passes | S2 |
-| DRC, LVS, fill | clean | DRC passes on the whole streamed GDS with the project's fill, density rules included; LVS passes with spare and decap cells and the ECO's buffers in | S3 |
-| decap | the bypass rule of Dally and Poulton, section 5.3.5 | 4,849 pF placed against 2,551 pF needed (1.90 times) | S2, `make check-decap` |
+| DRC, LVS, fill | clean | DRC passes on the whole streamed GDS with the project's fill, density rules included; LVS passes with spare and decap cells, the ECO's buffers and its diodes in | S4 |
+| decap | the bypass rule of Dally and Poulton, section 5.3.5 | 4,831 pF placed against 2,554 pF needed (1.89 times) | S4, `make check-decap` on E10 |
 
 ## RTL freeze
 
@@ -120,30 +122,37 @@ when the content of their inputs changes.
 
 ## Open items
 
-- Sign-off run S3 (run record R9) fails on setup, slew and load, and
-  antennas; each stands in `signoff/pending` with its figure. Two of the
-  four setup misses are strip read registers into the BIST's `fail_mask`
-  registers on the BIST clock, and two start at
-  `u_pair_product.old_select[1]`. The slew misses are mostly strip data inputs
-  within 0.01 ns of the limit, which the ECO's own view had under it before
-  its route; the worst, `u_gs_a0_r0.u_macro/A_DIN[20]`, reads 0.84 ns
-  against 0.595 ns.
-- The ECO stage on routed parasitics (flow/eco.tcl, flow/eco_route.tcl,
-  flow/eco_rip.py) is on in `make`. Its repair sizes drivers, buffers strip
-  inputs and clock sinks over their slew limits, and repairs setup by
-  sizing and hold by buffers. Its route takes up only the kept wires that
-  stand in the way, over changed cells or next to a violation, and gives
-  them back their own guides, since a global route of a routed netlist
-  either sent nets far round (E3, E5) or through full gcells (E4). E6 routed
-  with no violation left in three passes and one more for five nets that the
-  repair had left without guides. Its diode round stalled at 28 routing
-  violations, so the diode rounds are off (`ECO_DIODE_ROUNDS ?= 0`) and the
-  55 antenna nets stand. The next step is to take up the kept wires over the
-  diodes, as over new cells, before the diode route.
+- Sign-off run S4 (run record R10) fails on setup, slew, and antennas;
+  each stands in `signoff/pending` with its figure. The ECO now runs in
+  five rounds (`ECO_ROUNDS ?= 5`): round 1 as in run record R9, rounds 2
+  and 4 the same edits again on the routed database of the round before,
+  on its extracted parasitics, with a round of diodes, and rounds 3 and 5
+  diodes alone; each round's route takes up the kept wires over its changed
+  cells and diodes and gives them back their guides (`flow/eco_diodes.tcl`,
+  `flow/eco_route.tcl`, `flow/eco_rip.py`).
+- Setup: the resizer's view is optimistic on a routed database. A probe of
+  E10 (not part of the flow) ran `repair_timing` by sizing: its own view
+  read +0.103 ns, and the same netlist on the extracted SPEF read again
+  -0.019 ns. Repeating the repair with the SPEF read again after each pass
+  reached +0.044 ns on the SPEF in four passes, with sizing alone and no
+  route. That loop, in `flow/eco.tcl`, is the next step; it changes every
+  round's edits, so rounds 1 to 5 run again.
+- Slew: the strip inputs over the limit after each round are nets that its
+  route took up by area and routed again a few per cent longer, after its
+  repair had put them under the limit. A margin in the repair (strip inputs
+  over 0.9 of their limit) is the next step, with the loop above.
+- Antennas: each round's diodes mend their nets, but the nets that its
+  route takes up round them break the ratio anew at about 3% to 4% of the
+  nets routed, since the router does not take the rule into account: 55,
+  22, 10, 5 and 3 nets after rounds 1 to 5. Two or three more rounds of
+  diodes would be needed at that rate.
+- The ECO's route stage writes its database after its third pass whatever
+  is left: E8 ended with one Metal5 short, which E9's route mended. The
+  stage should stop on a violation left after its last pass.
 - The repair's buffers are made before the incremental global route of its
   legalization begins, so a net that legalization does not touch gets no
-  guides; the route's last pass catches such nets (E6: five), and starting
-  the incremental route before the edits would avoid them.
+  guides; the route's last pass catches such nets (E6: five; E7: one), and
+  starting the incremental route before the edits would avoid them.
 - The clock tree check reported a fast lead of 0.82 to 0.87 ns on S2's
   final database, because it estimated with the platform's single RC
   while the tree was built on the flow's fitted RC. It failed the tree
@@ -156,9 +165,8 @@ when the content of their inputs changes.
   branches below their common point. By estimate (5% of about 4 ns on each
   side, less the 0.12 ns that common-path pessimism removal gives back)
   that costs a register path about 0.3 ns at slow.
-- Antennas: two diode rounds after detailed routing took D2's count from
-  102 to 9; the jumper rounds mended none of the 9. The ECO's reroute of
-  about 2,100 nets left 55 on E6, and its own diode round is off (above).
+- Antennas before the ECO: two diode rounds after detailed routing took
+  D2's count from 102 to 9; the jumper rounds mended none of the 9.
 - Two users on one preamble are rarely both found. Equal users 64
   hypotheses apart cancel each other's large-hop term, so the metric peaks
   between them (design review R2-1, and the second half of DR-1). The model
