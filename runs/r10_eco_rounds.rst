@@ -192,3 +192,14 @@ spare group; nine scan chains shift; 20 control bits known after each
 minimum reset. The flow's extraction of E10 read the same setup figure and
 the same antenna nets as sign-off; it counted five slew pins at slow where
 sign-off counts four at slow and one at fast.
+
+Stray files
+-----------
+
+Rounds 2 and 4 each left a file with an unreadable name in the directory
+``make`` ran from: a one-line congestion report of the global router
+(``violation type: Vertical congestion`` on ``net40717``), written when
+legalization's incremental global route ends with congestion in
+``flow/eco.tcl``. The stage names its congestion report only for its full
+global route, so the router appears to reuse a file name that is no longer
+valid; the cause was not traced further. The files were deleted by hand.
