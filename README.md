@@ -41,7 +41,8 @@ R7); S2 is the full sign-off run on the filled database of D2, at c42dd89.
 E6 is the ECO stage on D2 (run record R9, repair at e769fba, route at
 e769fba to cf97b70), and S3 the full sign-off run on its filled database,
 at f6543d9. E7 to E10 are ECO rounds 2 to 5 on E6, made by `make` at
-63b4125 (run record R10), and S4 the full sign-off run on E10's filled
+63b4125 (E7 and E8 from the working tree just before it, with the same
+scripts; run record R10), and S4 the full sign-off run on E10's filled
 database, at 6f13fbf.
 
 | target | required | measured | run |
