@@ -28,8 +28,11 @@ export ECO_DIODE_ROUNDS
 # parasitics, adds a round of diodes (flow/eco_diodes.tcl) and routes them
 # the same way. Each odd round after the first is a round of diodes alone, on
 # what the route before left over the antenna ratio; with none left it
-# copies the round before. Each round has a folder of its own.
-ECO_ROUNDS ?= 5
+# copies the round before. Round 6 sizes on the extraction of round 5's
+# routed database (flow/eco_size.tcl, run record R11) in place of the edits
+# of flow/eco.tcl, and adds diodes; rounds 7 and 8 are diodes alone. Each
+# round has a folder of its own.
+ECO_ROUNDS ?= 8
 ECO_ROUTED = $(if $(filter 1,$(ECO_ROUNDS)),eco_route.odb,eco$(ECO_ROUNDS)/eco_route.odb)
 export ECO_ROUTED
 ROUTED_ODB = $(if $(filter 1,$(ECO)),$(FLOW_DIR)/$(ECO_ROUTED),$(FLOW_DIR)/detail_route.odb)
@@ -41,6 +44,9 @@ $(FLOW_DIR)/stamps/eco_switch: FORCE
 
 $(FLOW_DIR)/stamps/eco.sum: FORCE
 	@scripts/stamp.sh $@ flow/eco.tcl flow/parasitics.tcl flow/extract.tcl flow/load.tcl flow/layer_rc.tcl flow/config.mk $(SDC_FILE) $(FLOW_SDC)
+
+$(FLOW_DIR)/stamps/eco_size.sum: FORCE
+	@scripts/stamp.sh $@ flow/eco_size.tcl flow/parasitics.tcl flow/extract.tcl flow/load.tcl flow/layer_rc.tcl flow/config.mk $(SDC_FILE) $(FLOW_SDC)
 
 $(FLOW_DIR)/stamps/eco_diodes: FORCE
 	@mkdir -p $(@D); echo "ECO_DIODE_ROUNDS=$(ECO_DIODE_ROUNDS)" | cmp -s - $@ || echo "ECO_DIODE_ROUNDS=$(ECO_DIODE_ROUNDS)" > $@
@@ -55,12 +61,13 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/detail_route.odb
 $(FLOW_DIR)/eco_route.odb: $(FLOW_DIR)/eco.odb
 
 # Round N reads round N-1's routed database ($(2)), as the detailed route
-# of its folders; $(3) lists the earlier databases that hold guides.
+# of its folders; $(3) lists the earlier databases that hold guides; $(4)
+# names the edit script in flow/.
 define eco_edit_round
-$(FLOW_DIR)/eco$(1)_edit/eco.odb: $(FLOW_DIR)/stamps/eco.sum $(FLOW_DIR)/$(2)
+$(FLOW_DIR)/eco$(1)_edit/eco.odb: $(FLOW_DIR)/stamps/$(4).sum $(FLOW_DIR)/$(2)
 	mkdir -p $$(@D)/logs $$(@D)/reports
 	ln -sfn ../$(2) $$(@D)/detail_route.odb
-	FLOW_DIR=$$(@D) $$(OPENROAD) -log $$(@D)/logs/eco.log flow/eco.tcl
+	FLOW_DIR=$$(@D) $$(OPENROAD) -log $$(@D)/logs/$(4).log flow/$(4).tcl
 
 $(FLOW_DIR)/eco$(1)/eco.odb: $(FLOW_DIR)/stamps/eco_diodes.sum $(FLOW_DIR)/eco$(1)_edit/eco.odb
 	mkdir -p $$(@D)/logs $$(@D)/reports
@@ -88,10 +95,13 @@ $(FLOW_DIR)/eco$(1)/eco_route.odb: $(FLOW_DIR)/stamps/eco_route.sum $(FLOW_DIR)/
 	fi
 endef
 
-$(eval $(call eco_edit_round,2,eco_route.odb,eco.odb))
+$(eval $(call eco_edit_round,2,eco_route.odb,eco.odb,eco))
 $(eval $(call eco_diode_round,3,eco2/eco_route.odb,eco2/eco.odb eco.odb))
-$(eval $(call eco_edit_round,4,eco3/eco_route.odb,eco3/eco.odb eco2/eco.odb eco.odb))
+$(eval $(call eco_edit_round,4,eco3/eco_route.odb,eco3/eco.odb eco2/eco.odb eco.odb,eco))
 $(eval $(call eco_diode_round,5,eco4/eco_route.odb,eco4/eco.odb eco3/eco.odb eco2/eco.odb eco.odb))
+$(eval $(call eco_edit_round,6,eco5/eco_route.odb,eco5/eco.odb eco4/eco.odb eco3/eco.odb eco2/eco.odb eco.odb,eco_size))
+$(eval $(call eco_diode_round,7,eco6/eco_route.odb,eco6/eco.odb eco5/eco.odb eco4/eco.odb eco3/eco.odb eco2/eco.odb eco.odb))
+$(eval $(call eco_diode_round,8,eco7/eco_route.odb,eco7/eco.odb eco6/eco.odb eco5/eco.odb eco4/eco.odb eco3/eco.odb eco2/eco.odb eco.odb))
 
 # FILL
 finish: $(FLOW_DIR)/final.odb
