@@ -1,11 +1,11 @@
 # ECO SIZING ROUND ON EXTRACTED PARASITICS (run record R11)
 # A round of flow/backend.mk's ECO rounds that edits the routed database of
-# the round before by sizing only, judged on that database's extraction. The
-# resizer's own view of a routed database is optimistic: after a repair it
-# re-estimates the nets that it touched, and on E10 it read +0.103 ns where
-# the same netlist on the extraction read again read -0.019 ns (run record
-# R10). Here every repair pass is followed by the extraction read again, and
-# the passes go on until the extraction's view has the margin.
+# the round before by sizing and useful skew, judged on that database's
+# extraction. The resizer's own view of a routed database after a pass is
+# optimistic: on E10, after sizing and pin swaps, it read +0.103 ns where the
+# same netlist on the extraction read again read -0.019 ns (run record R10).
+# Here every repair pass is followed by the extraction read again, and the
+# passes go on until the extraction's view has the goal.
 # The load, extraction, snapshot, legalization and put-back sections are
 # those of flow/eco.tcl, copied (folding them into one file changes
 # flow/eco.tcl and so reruns every ECO round).
@@ -215,22 +215,28 @@ foreach pin [strip_pins_near] {
 }
 
 # SETUP ON THE EXTRACTION
-# Sizing and pin swaps only: no buffers, no cloning. Sizing alone left
-# u_pair_product.result_hop[63] at -0.086 ns through three passes. A swapped
-# pin no longer matches the extraction's nodes (STA-1651), so its net reads
-# without its wire until the round routes it again. After each pass the
-# extraction is read again; the passes stop once its view has half the repair
-# margin, or after two passes in a row that gain nothing.
+# Sizing only: no buffers, no pin swaps, no cloning, so that the extraction
+# read again after each pass is exact but for the sized cells' pins. A
+# swapped pin no longer matches the extraction's nodes (STA-1651), so its net
+# reads without its wire: with swaps, this loop read +0.064 ns and the routed
+# round -0.082 ns, where u_pair_product.result_hop[63] lost 0.14 ns of wire
+# delay to a swapped input of _218739_ on a 0.30 pF net. Buffers cannot be
+# judged here either: with the placement source (the detailed-routing source
+# stops the buffering move, RSZ-0074) one pass read +0.122 ns in the
+# resizer's view and -0.244 ns on the extraction, which then counts a split
+# net's old wire on top of the estimate of its new one (run record R11). The
+# passes stop once the extraction's view has the goal, or after two passes in
+# a row that gain nothing.
 est::set_parasitics_src detailed_routing
 proc slow_wns {} {
   expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e9}
 }
-set setup_goal 0.05
+set setup_goal 0.08
 set idle 0
 for {set pass 1} {$pass <= 6} {incr pass} {
   set start [slow_wns]
-  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -sequence "sizeup,swap" \
-    -skip_gate_cloning -skip_buffering -skip_buffer_removal
+  repair_timing -setup -setup_margin 0.12 -repair_tns 100 -sequence sizeup \
+    -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
   set view [slow_wns]
   read_routed_spef detail_route
   set wns [slow_wns]
@@ -240,6 +246,107 @@ for {set pass 1} {$pass <= 6} {incr pass} {
     break
   }
 }
+
+# USEFUL SKEW
+# An endpoint that sizing leaves under the goal, such as result_hop[63]
+# (_218742_, a nand3_1 with no larger drive in the kit, drives 0.055 pF at
+# 0.77 ns slew on its path), gets its clock later: buf_1 cells between its
+# leaf net and its clock pin, one at a time, up to three. One buf_1 there
+# moved result_hop[63]'s clock 0.099 ns later at slow and took 0.042 ns of
+# hold from its scan data pin at fast (a probe of E11). A cell goes in only
+# while hold at every data pin of the flop has 0.1 ns (both corners, scan
+# data included; a cell takes about 0.045 ns of it), and setup of the paths
+# that the flop launches keeps the goal plus 0.12 ns. Hold must keep 0.05 ns
+# after the cells, or the stage stops.
+set skew_hold_floor 0.05
+set skew_cell sg13g2_buf_1
+set register_clock_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  dict set register_clock_pins [get_full_name $pin] 1
+}
+proc flop_clock_pin {inst} {
+  set found {}
+  foreach pin [get_pins -of_objects $inst -filter "direction==input"] {
+    if {[dict exists $::register_clock_pins [get_full_name $pin]]} {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+proc flop_hold_slack {inst} {
+  set worst INF
+  foreach pin [get_pins -of_objects $inst -filter "direction==input"] {
+    if {[dict exists $::register_clock_pins [get_full_name $pin]]} {
+      continue
+    }
+    set slack [get_property $pin slack_min]
+    if {$slack ne "INF" && ($worst eq "INF" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+proc flop_launch_slack {inst} {
+  set worst INF
+  foreach pin [get_pins -of_objects $inst -filter "direction==output"] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "INF" && ($worst eq "INF" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+# The timer is set back to the extraction before each endpoint is judged and
+# after each cell: once a cell goes in, the placement source estimates nets
+# far from it too (result_overflow[1] read over the goal there and -0.011 ns
+# on the extraction). The endpoints are listed again on the extraction, up to
+# three times.
+est::set_parasitics_src placement
+set skewed 0
+for {set round 1} {$round <= 3} {incr round} {
+  read_routed_spef detail_route
+  set cells_before $skewed
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -slack_max $setup_goal -sort_by_slack] {
+    set pin [$path_end pin]
+    set inst [get_cells -quiet -of_objects $pin]
+    set clock_pin [expr {$inst eq "" ? {} : [flop_clock_pin $inst]}]
+    if {[llength $clock_pin] != 1} {
+      puts "ECO: useful skew skips [get_full_name $pin], not a register data pin"
+      continue
+    }
+    for {set step 1} {$step <= 3} {incr step} {
+      read_routed_spef detail_route
+      set slack [get_property $pin slack_max]
+      set hold [flop_hold_slack $inst]
+      set launch [flop_launch_slack $inst]
+      if {$slack >= $setup_goal} {
+        break
+      }
+      if {($hold ne "INF" && $hold < $skew_hold_floor + 0.05) || ($launch ne "INF" && $launch < $setup_goal + 0.12)} {
+        puts [format "ECO: useful skew stops at %s: setup %.3f ns, hold %s ns, launch %s ns" [get_full_name $pin] $slack $hold $launch]
+        break
+      }
+      lassign [pin_xy $clock_pin] x y
+      insert_buffer -buffer_cell $skew_cell -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name eco_skewbuf
+      incr skewed
+      read_routed_spef detail_route
+      puts [format "ECO: useful skew at %s, step %d: setup %.3f -> %.3f ns, hold %s -> %s ns" [get_full_name $pin] $step \
+        $slack [get_property $pin slack_max] $hold [flop_hold_slack $inst]]
+      set clock_pin [flop_clock_pin $inst]
+    }
+    set hold [flop_hold_slack $inst]
+    if {$hold ne "INF" && $hold < $skew_hold_floor} {
+      error "ECO: useful skew left hold at [get_full_name $inst] at $hold ns"
+    }
+  }
+  if {$skewed == $cells_before} {
+    break
+  }
+}
+read_routed_spef detail_route
+puts [format "ECO: %d useful skew cells, slow setup WNS %.3f ns on the extraction" $skewed [slow_wns]]
+
 # Hold buffers go in front of the loads, as in flow/eco.tcl.
 repair_timing -hold -hold_margin 0.05
 read_routed_spef detail_route
