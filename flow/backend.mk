@@ -28,11 +28,12 @@ export ECO_DIODE_ROUNDS
 # parasitics, adds a round of diodes (flow/eco_diodes.tcl) and routes them
 # the same way. Each odd round after the first is a round of diodes alone, on
 # what the route before left over the antenna ratio; with none left it
-# copies the round before. Round 6 sizes on the extraction of round 5's
-# routed database (flow/eco_size.tcl, run record R11) in place of the edits
-# of flow/eco.tcl, and adds diodes; rounds 7 and 8 are diodes alone. Each
-# round has a folder of its own.
-ECO_ROUNDS ?= 8
+# copies the round before. Round 6 sizes, and delays the clocks of the
+# endpoints that sizing leaves short, on the extraction of round 5's routed
+# database (flow/eco_size.tcl, run record R11) in place of the edits of
+# flow/eco.tcl, and adds diodes; round 7 is diodes alone. Each round has a
+# folder of its own.
+ECO_ROUNDS ?= 7
 ECO_ROUTED = $(if $(filter 1,$(ECO_ROUNDS)),eco_route.odb,eco$(ECO_ROUNDS)/eco_route.odb)
 export ECO_ROUTED
 ROUTED_ODB = $(if $(filter 1,$(ECO)),$(FLOW_DIR)/$(ECO_ROUTED),$(FLOW_DIR)/detail_route.odb)
@@ -101,7 +102,6 @@ $(eval $(call eco_edit_round,4,eco3/eco_route.odb,eco3/eco.odb eco2/eco.odb eco.
 $(eval $(call eco_diode_round,5,eco4/eco_route.odb,eco4/eco.odb eco3/eco.odb eco2/eco.odb eco.odb))
 $(eval $(call eco_edit_round,6,eco5/eco_route.odb,eco5/eco.odb eco4/eco.odb eco3/eco.odb eco2/eco.odb eco.odb,eco_size))
 $(eval $(call eco_diode_round,7,eco6/eco_route.odb,eco6/eco.odb eco5/eco.odb eco4/eco.odb eco3/eco.odb eco2/eco.odb eco.odb))
-$(eval $(call eco_diode_round,8,eco7/eco_route.odb,eco7/eco.odb eco6/eco.odb eco5/eco.odb eco4/eco.odb eco3/eco.odb eco2/eco.odb eco.odb))
 
 # FILL
 finish: $(FLOW_DIR)/final.odb

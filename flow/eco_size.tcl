@@ -79,6 +79,14 @@ set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
 
 global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
+# The incremental global route starts before the first new cell, so that
+# every net the round makes has guides when it ends, and the route's first
+# pass routes it with the wires that it takes up round the new cells. In the
+# version before, the useful skew cells' clock-pin nets had no guides, were
+# routed only in the route's pass for open nets, against the kept wire of
+# their leaf net over the clock pin, and that pass went from 4 shorts to 94
+# violations in 50 iterations (run record R11).
+global_route -start_incremental
 est::set_parasitics_src placement
 set moved_by_eco {}
 proc pin_xy {pin} {
@@ -368,13 +376,14 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
-global_route -start_incremental
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-global_route -end_incremental -allow_congestion
+# The report is named here too: unnamed, the router wrote it to a file with
+# an unreadable name in the directory make runs from (run record R10).
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion_incremental.rpt
 
 # WIRES TO REROUTE
 set moved 0
