@@ -8,10 +8,10 @@ TopMetal2 taps. Everything below is what the chip needs from the block and
 what it must give it. The views are built from the final database by
 ``make views`` (section Views).
 
-The block is not yet signed off. The latest full sign-off run (S4, run record
-R10) fails setup at the slow corner inside the block (-0.126 ns at 3
-endpoints), the slew limit at 4 strip input pins at slow and 1 at fast, and
-the antenna rule on 3 nets; the README lists the open items. Figures below
+The block is not yet signed off. The latest full sign-off run (S5, run record
+R11) fails only the antenna rule, on 4 nets inside the block; timing is met
+at every corner in both modes (setup +0.022 ns at slow, hold +0.047 ns at
+fast). The README lists the open items. Figures below
 name the run that made them, and a figure that no run has made yet says so.
 
 Interfaces

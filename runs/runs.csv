@@ -43,3 +43,9 @@ e8,2026-12-25,63b4125,eco_round_3,-0.136,-0.29,0.049,,1,
 e9,2026-12-25,63b4125,eco_round_4,-0.135,-0.28,0.050,,0,
 e10,2026-12-26,63b4125,eco_round_5,-0.126,-0.27,0.050,,0,
 s4,2026-12-26,6f13fbf,signoff,-0.126,-0.27,0.050,0,0,1617440
+e11,2026-12-26,11f8c83,eco_round_6,-0.082,-0.10,0.049,,0,
+e12,2026-12-26,11f8c83,eco_round_7,-0.083,-0.10,0.049,,0,
+e13,2026-12-26,f18becf,eco_round_6,,,,,94,
+e14,2026-12-26,5e693cf,eco_round_6,0.093,0.00,0.049,,0,
+e15,2026-12-26,5e693cf,eco_round_7,0.022,0.00,0.047,,0,
+s5,2026-12-26,83a2164,signoff,0.022,0.00,0.047,0,0,1618301

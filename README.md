@@ -9,28 +9,26 @@ a 64-bit valid/ready port. Per-cell configuration arrives over an 8-bit
 register ring on its own clock. The block is one flat macro, `solent_prd`,
 in IHP SG13G2 at 140 MHz, with twelve single-port SRAMs.
 
-![routed and filled layout, run E10](runs/routed.png)
+![routed and filled layout, run E15](runs/routed.png)
 
 **Status: not signed off.** The RTL is frozen. The floorplan was rebuilt
 round the data flow (run record R7): the strip columns stand on the south
 edge with channels sized from their mouth nets, and one open band along the
 north edge holds every port. The design is placed, its clock tree built and
-routed (D2), then repaired on its routed parasitics by the ECO stage in five
-rounds, each routed again incrementally (E6, run record R9; E7 to E10, run
-record R10), filled and streamed. The fourth full sign-off run (S4) was made
-on E10 with `--record`. Its verdict is SIGNOFF OPEN, not signed off: three
-items fail, each of which stands in `signoff/pending` with its figure.
-Setup at the slow corner misses by 0.126 ns at 3 of 23,929 endpoints, TNS
--0.27 ns (S3 on E6: -0.249 ns at 4); 4 strip input pins miss the slew limit
-at slow (worst 0.66 ns against 0.595 ns, the other three within 0.01 ns)
-and 1 at fast (0.387 ns against 0.38 ns), and no pin the capacitance limit
-(S3: 19 and 2); 3 nets break the antenna rule (S3: 55). Hold is met at every
-corner in both modes, and so is the clock slew limit.
-Structure, crossings, the RTL register match, DRC with the density rules,
-LVS, power, IR drop, mutants and coverage pass. The project's own layout
-checks on E10's final database pass: utilization, the clock tree and strip
-lead, taps, decap and spares, and so do scan shift and the four-state reset
-run.
+routed (D2), then repaired on its routed parasitics by the ECO stage in
+seven rounds, each routed again incrementally (E6, run record R9; E7 to
+E10, run record R10; E14 and E15, run record R11), filled and streamed. The
+fifth full sign-off run (S5) was made on E15 with `--record`. Its verdict
+is SIGNOFF OPEN, not signed off: one item fails, and it stands in
+`signoff/pending` with its figure: 4 nets break the antenna rule (S4 on
+E10: 3). Setup is met at every corner in both modes, worst +0.022 ns at
+slow (S4: -0.126 ns at 3 endpoints); hold is met at every corner in both
+modes (worst +0.047 ns at fast); no pin is over the slew, capacitance or
+fanout limit (S4: 4 slew pins at slow and 1 at fast). Structure, crossings,
+the RTL register match, DRC with the density rules, LVS, power, IR drop,
+mutants and coverage pass. The project's own layout checks on E15's final
+database pass: utilization, the clock tree and strip lead, taps, decap and
+spares, and so do scan shift and the four-state reset run.
 
 ## Targets and results
 
@@ -43,12 +41,16 @@ e769fba to cf97b70), and S3 the full sign-off run on its filled database,
 at f6543d9. E7 to E10 are ECO rounds 2 to 5 on E6, made by `make` at
 63b4125 (E7 and E8 from the working tree just before it, with the same
 scripts; run record R10), and S4 the full sign-off run on E10's filled
-database, at 6f13fbf.
+database, at 6f13fbf. E11 to E15 are ECO rounds 6 and 7 (run record R11):
+E11 and E12 the first version of round 6 and its diode round, at 11f8c83;
+E13 a version stopped in its route, at f18becf; E14 and E15 the rounds as
+they stand, at 5e693cf. S5 is the full sign-off run on E15's filled
+database, at 83a2164.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, slow corner (1.08 V, 125 C) | 7.14 ns, setup uncertainty 0.2 ns, 5% OCV | setup WNS -0.126 ns, 3 of 23,929 endpoints miss, TNS -0.27 ns (sign-off, maximum RC), worst `u_gs_a0_r1.dout[33]` to `u_group_combiner.write_word[0][15]`; the flow's own extraction of E10 reads the same (S3 on E6: -0.249 ns at 4; S2 on D2: -0.993 ns at 9) | S4, E10 |
-| hold | met at every corner, uncertainty 0.05 ns | met in func and shift at every corner: worst +0.070 ns at slow, +0.067 ns at typical, +0.050 ns at fast (S2: -0.155 ns at slow) | S4 |
+| core clock, slow corner (1.08 V, 125 C) | 7.14 ns, setup uncertainty 0.2 ns, 5% OCV | met: setup WNS +0.022 ns at slow (sign-off, maximum RC), worst `u_pwr_r0.dout[10]` to `u_mbist.fail_mask[9]`; the flow's own extraction of E15 reads the same (S4 on E10: -0.126 ns at 3 of 23,929 endpoints; S3 on E6: -0.249 ns at 4; S2 on D2: -0.993 ns at 9) | S5, E15 |
+| hold | met at every corner, uncertainty 0.05 ns | met in func and shift at every corner: worst +0.076 ns at slow, +0.066 ns at typical, +0.047 ns at fast (S2: -0.155 ns at slow) | S5 |
 | register-ring clock | 25 MHz, asynchronous | constrained; sdc, constrained and exceptions pass | S2 |
 | scan shift | 20 MHz, own mode | nine chains (8 x 1,368 or 1,369 on clk, 51 on ring_clk) shift through in simulation on the final database | `make check-scan` on D2, CI |
 | reset | no control output unknown after reset | four-state run passes on the final netlist (20 control bits known after each minimum reset) | `make check-reset` on D2, CI |
@@ -63,8 +65,8 @@ database, at 6f13fbf.
 | channels | mouth nets within the tracks of each channel | west 286 nets in 132.30 um, east 222 in 105.84 um; 48% to 83% of the horizontal tracks on the route's guides, no overflow | G2, `make mouth-usage` |
 | spares | every cell within 150 um of a group | 121 groups placed before the tree, every cell within 144.0 um after the tree and within 144.4 um on E10's final database | C5, `make check-spares` on E10 |
 | supply taps | five per rail on TopMetal2 | five per rail; grid passes | S2 |
-| routing | Metal2 to Metal5 signals, no overflow | global route converges with no overflow; the router ends with no violation, and so does each ECO round's incremental route except E8, whose one short E9 mended; routing passes | G2, D2, E6 to E10, S4 |
-| antenna | clean | 3 nets over the ratio on E10 after four rounds of diodes in the ECO (E6: 55, S2 on D2: 9, S1: 62) | S4 |
+| routing | Metal2 to Metal5 signals, no overflow | global route converges with no overflow; the router ends with no violation, and so does each ECO round's incremental route except E8, whose one short E9 mended, and E13, which was stopped; routing passes | G2, D2, E6 to E15, S5 |
+| antenna | clean | 4 nets over the ratio on E15 after six rounds of diodes in the ECO (E10: 3, E6: 55, S2 on D2: 9, S1: 62) | S5 |
 | power, static IR drop | 1.6% at the workload's power | workload 101.7 mW, 1.14% on VDD and 1.13% on VSS; BIST 103.0 mW, 1.16% on VDD and 1.14% on VSS | S4 |
 | RTL register match | every register paired | passes | S2 |
 | DRC, LVS, fill | clean | DRC passes on the whole streamed GDS with the project's fill, density rules included; LVS passes with spare and decap cells, the ECO's buffers and its diodes in | S4 |
@@ -123,37 +125,48 @@ when the content of their inputs changes.
 
 ## Open items
 
-- Sign-off run S4 (run record R10) fails on setup, slew, and antennas;
-  each stands in `signoff/pending` with its figure. The ECO now runs in
-  five rounds (`ECO_ROUNDS ?= 5`): round 1 as in run record R9, rounds 2
-  and 4 the same edits again on the routed database of the round before,
-  on its extracted parasitics, with a round of diodes, and rounds 3 and 5
-  diodes alone; each round's route takes up the kept wires over its changed
-  cells and diodes and gives them back their guides (`flow/eco_diodes.tcl`,
-  `flow/eco_route.tcl`, `flow/eco_rip.py`).
-- Setup: the resizer's view is optimistic on a routed database. A probe of
-  E10 (not part of the flow) ran `repair_timing` by sizing: its own view
-  read +0.103 ns, and the same netlist on the extracted SPEF read again
-  -0.019 ns. Repeating the repair with the SPEF read again after each pass
-  reached +0.044 ns on the SPEF in four passes, with sizing alone and no
-  route. That loop, in `flow/eco.tcl`, is the next step; it changes every
-  round's edits, so rounds 1 to 5 run again.
-- Slew: the strip inputs over the limit after each round are nets that its
-  route took up by area and routed again a few per cent longer, after its
-  repair had put them under the limit. A margin in the repair (strip inputs
-  over 0.9 of their limit) is the next step, with the loop above.
+- Sign-off run S5 (run record R11) fails on antennas alone: 4 nets break
+  the rule, and the item stands in `signoff/pending` with its figure.
+- The ECO runs in seven rounds (`ECO_ROUNDS ?= 7`): round 1 as in run
+  record R9; rounds 2 and 4 the same edits again on the routed database of
+  the round before, on its extracted parasitics, with a round of diodes;
+  rounds 3, 5 and 7 diodes alone; round 6 (`flow/eco_size.tcl`, run record
+  R11) sizes on the extraction, read again after each pass, and delays the
+  clock of each endpoint that sizing leaves short by up to three buf_1
+  cells at its clock pin, bounded by the flop's hold. Each round's route
+  takes up the kept wires over its changed cells and diodes and gives them
+  back their guides (`flow/eco_diodes.tcl`, `flow/eco_route.tcl`,
+  `flow/eco_rip.py`).
 - Antennas: each round's diodes mend their nets, but the nets that its
-  route takes up round them break the ratio anew at about 3% to 4% of the
+  route takes up round them break the ratio anew at about 2% to 4% of the
   nets routed, since the router does not take the rule into account: 55,
-  22, 10, 5 and 3 nets after rounds 1 to 5. Two or three more rounds of
-  diodes would be needed at that rate.
+  22, 10, 5, 3, 13 and 4 nets after rounds 1 to 7 (E6 to E10, E14, E15).
+  Two more rounds of diodes would be needed at that rate; they were not run
+  for lack of time in the session.
+- Setup is met with +0.022 ns on the flow's extraction of E15 after round
+  6 had +0.093 ns: round 7's diode route took 184 nets up again. The margin
+  is thin for any further round; a diode round that routes many nets can
+  take it.
+- Three useful skew cells (buf_1) stand at the clock pins of
+  `u_pair_product.result_hop[63]` (two) and `result_overflow[1]` (one).
+  The path into `result_hop[63]` runs through `_218742_`, a nand3_1 that
+  drives 0.055 pF at 0.77 ns slew; sizing cannot help it (no larger nand3
+  in the kit), and a buffer cannot be judged on the routed database without
+  routing it (run record R11). Hold at those flops keeps 0.121 ns and
+  0.225 ns at fast in the edit's view.
+- `flow/eco_size.tcl` copies the load, extraction, snapshot, legalization
+  and put-back sections of `flow/eco.tcl`. Folding them into one file
+  changes `flow/eco.tcl` and so reruns all seven rounds (about five hours);
+  it is left for the next full rerun.
 - The ECO's route stage writes its database after its third pass whatever
   is left: E8 ended with one Metal5 short, which E9's route mended. The
   stage should stop on a violation left after its last pass.
-- The repair's buffers are made before the incremental global route of its
-  legalization begins, so a net that legalization does not touch gets no
-  guides; the route's last pass catches such nets (E6: five; E7: one), and
-  starting the incremental route before the edits would avoid them.
+- The repair's buffers in `flow/eco.tcl` are made before the incremental
+  global route of its legalization begins, so a net that legalization does
+  not touch gets no guides; the route's last pass catches such nets (E6:
+  five; E7: one). Round 6 starts the incremental route before its first
+  new cell (E13, which did not, had its open pass diverge and was
+  stopped); `flow/eco.tcl` still does not, for the same reason as above.
 - The clock tree check reported a fast lead of 0.82 to 0.87 ns on S2's
   final database, because it estimated with the platform's single RC
   while the tree was built on the flow's fitted RC. It failed the tree
