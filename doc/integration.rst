@@ -239,15 +239,15 @@ ideal supply at the taps, is smaller:
    * - search workload
      - 101.7 mW
      - 1.14% (13.7 mV)
-     - S4
+     - S5
    * - BIST
      - 103.0 mW
      - 1.16% (13.9 mV)
-     - S4 (BIST configuration)
+     - S5 (BIST configuration)
    * - BIST, the larger, at 1.25 times and scaled linearly
      - 128.8 mW
      - 1.45% (17.4 mV)
-     - derived from S4
+     - derived from S5
 
 The block therefore takes 1.45% of the chip's 2%, and the chip's grid may
 drop at most the remaining 0.55% or so (6.6 mV at 1.2 V) between its supply

@@ -54,7 +54,7 @@ database, at 83a2164.
 | register-ring clock | 25 MHz, asynchronous | constrained; sdc, constrained and exceptions pass | S2 |
 | scan shift | 20 MHz, own mode | nine chains (8 x 1,368 or 1,369 on clk, 51 on ring_clk) shift through in simulation on the final database | `make check-scan` on D2, CI |
 | reset | no control output unknown after reset | four-state run passes on the final netlist (20 control bits known after each minimum reset) | `make check-reset` on D2, CI |
-| clock tree | one register tree, strips about 1.0 ns ahead at slow, fanout 8 | register spread 0.40 ns slow, strips 0.80 to 0.89 ns ahead at slow and 0.45 to 0.49 ns at fast after the tree; on E10's final database 0.83 to 0.92 ns at slow and 0.46 to 0.50 ns at fast (estimate on the flow's RC), so the clock tree check passes; sign-off's clock slew limit is met after the ECO's sink buffers (S2: 15 pins, worst 306 ps against 150 at `u_mbist.bist_en[11]`) | C5, S4, `make check-clock-tree` on E10 |
+| clock tree | one register tree, strips about 1.0 ns ahead at slow, fanout 8 | register spread 0.40 ns slow, strips 0.80 to 0.89 ns ahead at slow and 0.45 to 0.49 ns at fast after the tree; on E15's final database 0.83 to 0.92 ns at slow and 0.46 to 0.50 ns at fast, register spread 0.565 ns at slow with the three useful skew cells (estimate on the flow's RC), so the clock tree check passes; sign-off's clock slew limit is met after the ECO's sink buffers (S2: 15 pins, worst 306 ps against 150 at `u_mbist.bist_en[11]`) | C5, S5, `make check-clock-tree` on E15 |
 | placed timing | within 5% of the period before the tree | +0.04 ns after detailed placement, +0.002 ns after the tree (slow, fitted RC) | P14, C5 |
 | port budgets | stream 3.2 ns, report 3.6 ns, ring 16 ns | in the SDC from the mean clock arrival; sdc passes | S2 |
 | search bound | all reports within 70,000 cycles | 64,679 cycles at 3 lanes | bench `+test=workload`, S2 |
@@ -63,14 +63,14 @@ database, at 83a2164.
 | size | about 32,000 cells (locked limit 64,000) | 70,914 logic cells at 3 lanes; size passes against the locked limit | P4 synthesis, S2 |
 | outline | 1.5:1, 56% utilization when routed | core 2,625.12 x 1,750.14 um (4.59 mm2), die 4.69 mm2; 52.3% placed, 57% routed | P14, D2 |
 | channels | mouth nets within the tracks of each channel | west 286 nets in 132.30 um, east 222 in 105.84 um; 48% to 83% of the horizontal tracks on the route's guides, no overflow | G2, `make mouth-usage` |
-| spares | every cell within 150 um of a group | 121 groups placed before the tree, every cell within 144.0 um after the tree and within 144.4 um on E10's final database | C5, `make check-spares` on E10 |
+| spares | every cell within 150 um of a group | 121 groups placed before the tree, every cell within 144.0 um after the tree and within 144.4 um on E15's final database | C5, `make check-spares` on E15 |
 | supply taps | five per rail on TopMetal2 | five per rail; grid passes | S2 |
 | routing | Metal2 to Metal5 signals, no overflow | global route converges with no overflow; the router ends with no violation, and so does each ECO round's incremental route except E8, whose one short E9 mended, and E13, which was stopped; routing passes | G2, D2, E6 to E15, S5 |
 | antenna | clean | 4 nets over the ratio on E15 after six rounds of diodes in the ECO (E10: 3, E6: 55, S2 on D2: 9, S1: 62) | S5 |
-| power, static IR drop | 1.6% at the workload's power | workload 101.7 mW, 1.14% on VDD and 1.13% on VSS; BIST 103.0 mW, 1.16% on VDD and 1.14% on VSS | S4 |
+| power, static IR drop | 1.6% at the workload's power | workload 101.7 mW, 1.14% on VDD and 1.13% on VSS; BIST 103.0 mW, 1.16% on VDD and 1.14% on VSS | S5 |
 | RTL register match | every register paired | passes | S2 |
-| DRC, LVS, fill | clean | DRC passes on the whole streamed GDS with the project's fill, density rules included; LVS passes with spare and decap cells, the ECO's buffers and its diodes in | S4 |
-| decap | the bypass rule of Dally and Poulton, section 5.3.5 | 4,831 pF placed against 2,554 pF needed (1.89 times) | S4, `make check-decap` on E10 |
+| DRC, LVS, fill | clean | DRC passes on the whole streamed GDS with the project's fill, density rules included; LVS passes with spare and decap cells, the ECO's buffers and its diodes in | S5 |
+| decap | the bypass rule of Dally and Poulton, section 5.3.5 | 4,830 pF placed against 2,554 pF needed (1.89 times) | S5, `make check-decap` on E15 |
 
 ## RTL freeze
 
