@@ -31,9 +31,12 @@ export ECO_DIODE_ROUNDS
 # copies the round before. Round 6 sizes, and delays the clocks of the
 # endpoints that sizing leaves short, on the extraction of round 5's routed
 # database (flow/eco_size.tcl, run record R11) in place of the edits of
-# flow/eco.tcl, and adds diodes; round 7 is diodes alone. Each round has a
-# folder of its own.
-ECO_ROUNDS ?= 7
+# flow/eco.tcl, and adds diodes; rounds 7 and 8 are diodes alone. Round 8's
+# route takes up no wire over its diodes before its first pass, only what
+# that pass runs into: a wire taken up and routed again from its old guides
+# can break the antenna ratio anew (run record R12). Each round has a folder
+# of its own.
+ECO_ROUNDS ?= 8
 ECO_ROUTED = $(if $(filter 1,$(ECO_ROUNDS)),eco_route.odb,eco$(ECO_ROUNDS)/eco_route.odb)
 export ECO_ROUTED
 ROUTED_ODB = $(if $(filter 1,$(ECO)),$(FLOW_DIR)/$(ECO_ROUTED),$(FLOW_DIR)/detail_route.odb)
@@ -63,7 +66,9 @@ $(FLOW_DIR)/eco_route.odb: $(FLOW_DIR)/eco.odb
 
 # Round N reads round N-1's routed database ($(2)), as the detailed route
 # of its folders; $(3) lists the earlier databases that hold guides; $(4)
-# names the edit script in flow/.
+# names the edit script in flow/ of an edit round, and in a round of diodes
+# alone the layers on which the route's first pass takes up the wires over
+# the new diodes (flow/eco_rip.py; none: no wire, default Metal1 to Metal3).
 define eco_edit_round
 $(FLOW_DIR)/eco$(1)_edit/eco.odb: $(FLOW_DIR)/stamps/$(4).sum $(FLOW_DIR)/$(2)
 	mkdir -p $$(@D)/logs $$(@D)/reports
@@ -92,7 +97,7 @@ $(FLOW_DIR)/eco$(1)/eco_route.odb: $(FLOW_DIR)/stamps/eco_route.sum $(FLOW_DIR)/
 		cp $(FLOW_DIR)/$(2) $$@; \
 		cp $(FLOW_DIR)/$(dir $(2))reports/eco_antennas.rpt $$(@D)/reports/eco_antennas.rpt; \
 	else \
-		FLOW_DIR=$$(@D) $$(OPENROAD) -log $$(@D)/logs/eco_route.log flow/eco_route.tcl; \
+		$(if $(4),ECO_RIP_CELL_LAYERS="$(4)") FLOW_DIR=$$(@D) $$(OPENROAD) -log $$(@D)/logs/eco_route.log flow/eco_route.tcl; \
 	fi
 endef
 
@@ -102,6 +107,7 @@ $(eval $(call eco_edit_round,4,eco3/eco_route.odb,eco3/eco.odb eco2/eco.odb eco.
 $(eval $(call eco_diode_round,5,eco4/eco_route.odb,eco4/eco.odb eco3/eco.odb eco2/eco.odb eco.odb))
 $(eval $(call eco_edit_round,6,eco5/eco_route.odb,eco5/eco.odb eco4/eco.odb eco3/eco.odb eco2/eco.odb eco.odb,eco_size))
 $(eval $(call eco_diode_round,7,eco6/eco_route.odb,eco6/eco.odb eco5/eco.odb eco4/eco.odb eco3/eco.odb eco2/eco.odb eco.odb))
+$(eval $(call eco_diode_round,8,eco7/eco_route.odb,eco7/eco.odb eco6/eco.odb eco5/eco.odb eco4/eco.odb eco3/eco.odb eco2/eco.odb eco.odb,none))
 
 # FILL
 finish: $(FLOW_DIR)/final.odb

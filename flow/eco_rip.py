@@ -17,7 +17,11 @@
 # Modes, from the environment:
 #   ECO_RIP_MODE=cells       the areas are the cells that the ECO added, sized
 #                            or moved (found by comparing ECO_RIP_BEFORE with
-#                            ECO_RIP_IN), on Metal1 to Metal3 and their vias
+#                            ECO_RIP_IN), on the layers of ECO_RIP_CELL_LAYERS
+#                            (default Metal1 to Metal3, with their vias;
+#                            "none" takes no wire up, so that only the nets
+#                            without wires are routed and a later pass takes
+#                            up what their route runs into)
 #   ECO_RIP_MODE=violations  the areas are the boxes of the router's report
 #                            ECO_RIP_REPORT, on the layer of each; the nets
 #                            that the report names are taken up too
@@ -138,7 +142,13 @@ def main():
 
     if mode == "cells":
         _, before = read(os.environ["ECO_RIP_BEFORE"])
-        layers = {"Metal1", "Metal2", "Metal3"}
+        layers = os.environ.get("ECO_RIP_CELL_LAYERS", "Metal1 Metal2 Metal3")
+        layers = set() if layers == "none" else set(layers.split())
+        if not layers and os.environ.get("ECO_RIP_CELL_LAYERS") != "none":
+            fail("ECO_RIP_CELL_LAYERS is empty; give layers or none")
+        for name in layers:
+            if db.getTech().findLayer(name) is None:
+                fail(f"ECO_RIP_CELL_LAYERS names {name}, which is no layer of the kit")
         changed = 0
         for inst in block.getInsts():
             master = inst.getMaster()

@@ -17,7 +17,8 @@ if {$pass eq "antenna"} {
 } elseif {$pass eq "open"} {
   load_stage eco_route_open.odb
 } elseif {$pass == 1} {
-  # Cells over 0.5 um round each changed cell, on Metal1 to Metal3.
+  # Wires within 0.5 um of each changed cell, on Metal1 to Metal3, or on the
+  # layers of ECO_RIP_CELL_LAYERS (none in the last diode round, flow/backend.mk).
   take_up cells eco.odb eco_rip.odb ECO_RIP_BEFORE=$::env(FLOW_DIR)/detail_route.odb ECO_RIP_MARGIN=0.5
   load_stage eco_rip.odb
 } else {
