@@ -11,8 +11,10 @@ what it must give it. The views are built from the final database by
 The block is not yet signed off. The latest full sign-off run (S5, run record
 R11) fails only the antenna rule, on 4 nets inside the block; timing is met
 at every corner in both modes (setup +0.022 ns at slow, hold +0.047 ns at
-fast). The README lists the open items. Figures below
-name the run that made them, and a figure that no run has made yet says so.
+fast). The ECO's round 8 mends those nets with timing unchanged (E21, run
+record R12); the full sign-off run of that flow has not ended yet. The
+README lists the open items. Figures below name the run that made them, and
+a figure that no run has made yet says so.
 
 Interfaces
 ----------

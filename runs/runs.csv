@@ -49,3 +49,9 @@ e13,2026-12-26,f18becf,eco_round_6,,,,,94,
 e14,2026-12-26,5e693cf,eco_round_6,0.093,0.00,0.049,,0,
 e15,2026-12-26,5e693cf,eco_round_7,0.022,0.00,0.047,,0,
 s5,2026-12-26,83a2164,signoff,0.022,0.00,0.047,0,0,1618301
+e16,2026-12-26,454c9d0,eco_round_8,0.022,0.00,0.047,,0,
+e17,2026-12-26,454c9d0,eco_round_9,0.022,0.00,0.047,,0,
+e18,2026-12-26,454c9d0,eco_round_10,0.022,0.00,0.047,,0,
+e19,2026-12-26,de14495,eco_round_10,0.022,0.00,0.047,,0,
+e20,2026-12-26,de14495,eco_round_10,0.022,0.00,0.047,,0,
+e21,2026-12-26,de14495,eco_round_8,0.022,0.00,0.047,,0,

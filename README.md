@@ -16,19 +16,19 @@ round the data flow (run record R7): the strip columns stand on the south
 edge with channels sized from their mouth nets, and one open band along the
 north edge holds every port. The design is placed, its clock tree built and
 routed (D2), then repaired on its routed parasitics by the ECO stage in
-seven rounds, each routed again incrementally (E6, run record R9; E7 to
-E10, run record R10; E14 and E15, run record R11), filled and streamed. The
-fifth full sign-off run (S5) was made on E15 with `--record`. Its verdict
-is SIGNOFF OPEN, not signed off: one item fails, and it stands in
-`signoff/pending` with its figure: 4 nets break the antenna rule (S4 on
-E10: 3). Setup is met at every corner in both modes, worst +0.022 ns at
-slow (S4: -0.126 ns at 3 endpoints); hold is met at every corner in both
-modes (worst +0.047 ns at fast); no pin is over the slew, capacitance or
-fanout limit (S4: 4 slew pins at slow and 1 at fast). Structure, crossings,
-the RTL register match, DRC with the density rules, LVS, power, IR drop,
-mutants and coverage pass. The project's own layout checks on E15's final
-database pass: utilization, the clock tree and strip lead, taps, decap and
-spares, and so do scan shift and the four-state reset run.
+eight rounds, each routed again incrementally (E6, run record R9; E7 to
+E10, run record R10; E14 and E15, run record R11; E21, run record R12),
+filled and streamed. The last full sign-off run, S5 on E15 with
+`--record`, ended SIGNOFF OPEN: everything passed but the antenna rule, on
+4 nets. Round 8 (E21) mends those 4 nets with no routing violation and
+timing unchanged (setup +0.022 ns at slow, hold +0.047 ns at fast), and
+sign-off's antenna check passes on E21 in a partial run (`--only`), so
+`signoff/pending` is now empty. The full sign-off run of the flow as it
+stands is made from a clean checkout, rebuilt from synthesis; until it ends
+with SIGNOFF PASS the block is not signed off. The project's own layout
+checks on E15's final database pass: utilization, the clock tree and strip
+lead, taps, decap and spares, and so do scan shift and the four-state
+reset run.
 
 ## Targets and results
 
@@ -45,7 +45,9 @@ database, at 6f13fbf. E11 to E15 are ECO rounds 6 and 7 (run record R11):
 E11 and E12 the first version of round 6 and its diode round, at 11f8c83;
 E13 a version stopped in its route, at f18becf; E14 and E15 the rounds as
 they stand, at 5e693cf. S5 is the full sign-off run on E15's filled
-database, at 83a2164.
+database, at 83a2164. E16 to E21 are diode rounds on E15 (run record
+R12): E16 to E18 made the way round 7 is, at 454c9d0; E19 and E20 variants
+of the third; E21 round 8 as the flow now makes it, at de14495.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -66,7 +68,7 @@ database, at 83a2164.
 | spares | every cell within 150 um of a group | 121 groups placed before the tree, every cell within 144.0 um after the tree and within 144.4 um on E15's final database | C5, `make check-spares` on E15 |
 | supply taps | five per rail on TopMetal2 | five per rail; grid passes | S2 |
 | routing | Metal2 to Metal5 signals, no overflow | global route converges with no overflow; the router ends with no violation, and so does each ECO round's incremental route except E8, whose one short E9 mended, and E13, which was stopped; routing passes | G2, D2, E6 to E15, S5 |
-| antenna | clean | 4 nets over the ratio on E15 after six rounds of diodes in the ECO (E10: 3, E6: 55, S2 on D2: 9, S1: 62) | S5 |
+| antenna | clean | 0 nets after round 8 on the flow's check and on sign-off's antenna check in a partial run (E21); S5 on E15: 4 nets after six rounds of diodes (E10: 3, E6: 55, S2 on D2: 9, S1: 62) | E21, S5 |
 | power, static IR drop | 1.6% at the workload's power | workload 101.7 mW, 1.14% on VDD and 1.13% on VSS; BIST 103.0 mW, 1.16% on VDD and 1.14% on VSS | S5 |
 | RTL register match | every register paired | passes | S2 |
 | DRC, LVS, fill | clean | DRC passes on the whole streamed GDS with the project's fill, density rules included; LVS passes with spare and decap cells, the ECO's buffers and its diodes in | S5 |
@@ -125,28 +127,32 @@ when the content of their inputs changes.
 
 ## Open items
 
-- Sign-off run S5 (run record R11) fails on antennas alone: 4 nets break
-  the rule, and the item stands in `signoff/pending` with its figure.
-- The ECO runs in seven rounds (`ECO_ROUNDS ?= 7`): round 1 as in run
+- The full sign-off run of the flow as it stands (round 8 included) has
+  not ended yet: it is made from a clean checkout, rebuilt from synthesis
+  in about nine and a half hours, in parts (run record R12). S5 on E15 is
+  the last full run; its one open item, the antenna rule, is mended by
+  round 8 on the flow's check and on sign-off's antenna check (E21).
+- The ECO runs in eight rounds (`ECO_ROUNDS ?= 8`): round 1 as in run
   record R9; rounds 2 and 4 the same edits again on the routed database of
   the round before, on its extracted parasitics, with a round of diodes;
-  rounds 3, 5 and 7 diodes alone; round 6 (`flow/eco_size.tcl`, run record
-  R11) sizes on the extraction, read again after each pass, and delays the
-  clock of each endpoint that sizing leaves short by up to three buf_1
-  cells at its clock pin, bounded by the flop's hold. Each round's route
-  takes up the kept wires over its changed cells and diodes and gives them
-  back their guides (`flow/eco_diodes.tcl`, `flow/eco_route.tcl`,
-  `flow/eco_rip.py`).
+  rounds 3, 5, 7 and 8 diodes alone; round 6 (`flow/eco_size.tcl`, run
+  record R11) sizes on the extraction, read again after each pass, and
+  delays the clock of each endpoint that sizing leaves short by up to three
+  buf_1 cells at its clock pin, bounded by the flop's hold. Each round's
+  route takes up the kept wires over its changed cells and diodes and gives
+  them back their guides (`flow/eco_diodes.tcl`, `flow/eco_route.tcl`,
+  `flow/eco_rip.py`), except round 8, which takes up only what its first
+  pass runs into.
 - Antennas: each round's diodes mend their nets, but the nets that its
-  route takes up round them break the ratio anew at about 2% to 4% of the
-  nets routed, since the router does not take the rule into account: 55,
-  22, 10, 5, 3, 13 and 4 nets after rounds 1 to 7 (E6 to E10, E14, E15).
-  Two more rounds of diodes would be needed at that rate; they were not run
-  for lack of time in the session.
-- Setup is met with +0.022 ns on the flow's extraction of E15 after round
-  6 had +0.093 ns: round 7's diode route took 184 nets up again. The margin
-  is thin for any further round; a diode round that routes many nets can
-  take it.
+  route takes up round them break the ratio anew at about 2% to 5% of the
+  nets taken up, since the router does not take the rule into account: 55,
+  22, 10, 5, 3, 13 and 4 nets after rounds 1 to 7 (E6 to E10, E14, E15),
+  and 2 after each of three more such rounds (E16 to E18). Round 8 takes up
+  no wire before its first pass and leaves none (E21). Rounds 3, 5 and 7
+  keep the old way, so that rounds 1 to 7 are made as before.
+- Setup is met with +0.022 ns on the flow's extraction of E15 and E21,
+  after round 6 had +0.093 ns: round 7's diode route took 184 nets up
+  again. The margin is thin for any further round.
 - Three useful skew cells (buf_1) stand at the clock pins of
   `u_pair_product.result_hop[63]` (two) and `result_overflow[1]` (one).
   The path into `result_hop[63]` runs through `_218742_`, a nand3_1 that
@@ -156,8 +162,8 @@ when the content of their inputs changes.
   0.225 ns at fast in the edit's view.
 - `flow/eco_size.tcl` copies the load, extraction, snapshot, legalization
   and put-back sections of `flow/eco.tcl`. Folding them into one file
-  changes `flow/eco.tcl` and so reruns all seven rounds (about five hours);
-  it is left for the next full rerun.
+  changes `flow/eco.tcl` and so reruns all eight rounds (about five hours);
+  it is left for a later full rerun.
 - The ECO's route stage writes its database after its third pass whatever
   is left: E8 ended with one Metal5 short, which E9's route mended. The
   stage should stop on a violation left after its last pass.
