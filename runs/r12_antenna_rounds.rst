@@ -122,3 +122,24 @@ half hours from synthesis to the end of sign-off, so it runs in parts, a
 stage or a few at a time, and ``make`` takes up each stage where the last
 part ended, by the content stamps of its inputs. Its figures are compared
 with those of E15 and E21 stage by stage as they come.
+
+The build runs in a build folder of its own outside the checkout, begun
+empty, in a clone of de14495 (brought to b40916e, which changes records
+alone, before the ECO stage). Progress, checked against the main build folder
+stage by stage:
+
+- synthesis to detailed routing: the stages' reports (clock tree, global
+  route, detailed route, its diodes and hold cells) are byte for byte those
+  of the main build's C5, G2 and D2, and the netlist differs only in its
+  source-path attributes; D2's timing reads -0.993 ns at slow, as it did;
+- ECO round 1: the edit stage's reports and the list of nets taken up
+  are byte for byte E6's; the route's first pass ends with 59 violations on
+  43 nets and its second with 39 on 31, with routing reports and lists of
+  nets taken up byte for byte those of E6's passes. Its third pass was
+  running when this was written.
+
+Left to run: the rest of round 1, rounds 2 to 8 (about five hours), fill
+and stream-out, and ``make signoff SIGNOFF_ARGS=--record`` (about 80
+minutes). The main build folder's ECO rounds are out of date by their
+stamps (``flow/eco_rip.py`` and ``flow/eco_route.tcl`` changed) and were
+not made again there.
