@@ -8,13 +8,13 @@ TopMetal2 taps. Everything below is what the chip needs from the block and
 what it must give it. The views are built from the final database by
 ``make views`` (section Views).
 
-The block is not yet signed off. The latest full sign-off run (S5, run record
-R11) fails only the antenna rule, on 4 nets inside the block; timing is met
-at every corner in both modes (setup +0.022 ns at slow, hold +0.047 ns at
-fast). The ECO's round 8 mends those nets with timing unchanged (E21, run
-record R12); the full sign-off run of that flow has not ended yet. The
-README lists the open items. Figures below name the run that made them, and
-a figure that no run has made yet says so.
+E21's database is signed off: sign-off run S6 (run record R12), with the
+release bars, ended SIGNOFF PASS, with timing met at every corner in both
+modes (setup +0.022 ns at slow, hold +0.047 ns at fast), no antenna net, and
+DRC and LVS clean. Release 1.0 is made from a clean-checkout rebuild of the
+same flow, which has not ended yet; the views are built from its final
+database. The README lists the open items. Figures below name the run that
+made them, and a figure that no run has made yet says so.
 
 Interfaces
 ----------

@@ -1,5 +1,5 @@
-R12: the last antennas, diode rounds that take up no wire (E16 to E21)
-=====================================================================
+R12: the last antennas, diode rounds that take up no wire (E16 to E21), and sign-off run S6
+===========================================================================================
 
 Sign-off run S5 on E15 (run record R11) left one item open: 4 nets over the
 antenna ratio. Every ECO round's route had left about 2% of the nets that it
@@ -108,8 +108,73 @@ the two databases, each in a scratch build folder of its own:
 - on E21, at de14495 with signoff/pending empty: ``PASS antenna 1 of 1
   items passed``.
 
-The full sign-off run of the flow as it stands is the clean-checkout build
-of the next section; until it ends, the block is not signed off.
+Full sign-off run S6 on E21, with the release bars
+--------------------------------------------------
+
+S6 is ``signoff run signoff/solent_prd.toml --release -j 4`` at 0e91a09,
+in a work tree of that commit whose build folder holds E21's fill and
+stream-out (made at de14495 with ``flow/fill.tcl`` and
+``flow/stream_gds.py`` on round 8's routed database) and the synthesised
+netlist of the main build. It was made without ``--record``, so
+runs/signoff.csv still holds S5's figures. E21's database was made in
+parts: rounds 1 to 7 by ``make`` in the main build folder at the commits
+of run records R9 to R11 (E15), round 8 by hand in a folder of its own
+from the work tree just before de14495. It is therefore not the
+clean-checkout run that closure and the release need (next section), but
+it judges the database that the flow as it stands makes, since rounds 1
+to 7 are made as before and round 8 as ``make`` now runs it.
+
+It ends::
+
+  SIGNOFF PASS solent_prd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with, among the groups (figures from its report):
+
+- slack and corners: setup +0.022 ns at slow, +1.474 ns at typical and
+  +2.116 ns at fast in func; hold +0.076, +0.066 and +0.047 ns; in shift,
+  setup +4.215 ns at slow and hold +0.047 ns at fast; 49,480 endpoints
+  timed;
+- antenna: ``0 nets break an antenna rule``; routing: 0 router
+  violations, wire length 5.855 m;
+- DRC: ``ran 590 KLayout rules, density`` on the whole streamed GDS with
+  the project's fill, 0 violations. The group notes ``the kit's extra
+  rules were not run: this is a release of over 10,000 cells``: those
+  rules were not run on this design;
+- LVS: ``compared 324712 instances, 98706 nets and 160 ports``, 0 opens,
+  0 shorts, with spare and decap cells and the ECO's buffers and diodes
+  in; the SRAMs are the kit's black boxes, not checked inside;
+- gatesim: 20 of 20, the workload, BIST, ring, reset, back-pressure,
+  sweep, peak, levels, scaling and error tests on the synthesised and on
+  the final netlist, each from four initial states;
+- power 101.73 mW, IR drop 1.14% (13.7 mV); clocks: register skew
+  0.646 ns, clock slew 89.5 ps;
+- mutants: 90% overall and in control, from the main bench (the release
+  bars do not count the extra fault run); survivors 6, 20, 30, 98 and
+  105, as the README lists them;
+- record: 17 of 17 figures within 2% of S5's figures in runs/signoff.csv.
+
+The rest of ``make signoff`` was run on the same database at 0e91a09, each
+part with the make targets and commands that ``make signoff`` runs: the
+BIST run's power and IR (``signoff/solent_prd_bist.toml --only
+power,ir``: 103.03 mW, both pass), then ``make -k check-layout check-scan
+check-reset`` with the database and both reports named on the command
+line:
+
+- utilization 56.7%, window 52% to 60%: PASS;
+- clock tree: register spread 0.565 ns at slow and 0.251 ns at fast (the
+  flow's RC), every strip clock pin 0.60 to 1.40 ns ahead at slow and
+  0.24 to 0.76 ns at fast: PASS;
+- taps: five TopMetal2 taps on each supply: PASS;
+- decap: 4,830 pF placed against 2,554 pF needed (1.89 times), peak
+  current 85.9 mA: PASS;
+- spares: every one of 97,260 cells within 150 um of one of 121 groups,
+  the farthest 144.4 um: PASS;
+- scan shift: 10,999 flops on nine chains, all nine shift: PASS;
+- four-state reset: 20 control bits known after each minimum reset: PASS.
+
+E21's database is signed off by S6. Closure's own condition, ``make
+signoff`` from a clean checkout at one commit, and release 1.0 wait for
+the clean-checkout build.
 
 The clean-checkout build
 ------------------------
@@ -135,11 +200,17 @@ stage by stage:
 - ECO round 1: the edit stage's reports and the list of nets taken up
   are byte for byte E6's; the route's first pass ends with 59 violations on
   43 nets and its second with 39 on 31, with routing reports and lists of
-  nets taken up byte for byte those of E6's passes. Its third pass was
-  running when this was written.
+  nets taken up byte for byte those of E6's passes. The third pass was
+  stopped partway; it was run again from the second pass's saved database
+  with the environment that ``make`` gives the stage (each pass runs in a
+  process of its own, which the pass before starts the same way), and the
+  stage ended with reports (timing, electrical, worst paths, antennas,
+  routing) byte for byte E6's;
+- ECO round 2: the edit stage's reports, and the first pass's routing
+  report and list of nets taken up, are byte for byte E7's.
 
-Left to run: the rest of round 1, rounds 2 to 8 (about five hours), fill
-and stream-out, and ``make signoff SIGNOFF_ARGS=--record`` (about 80
+Left to run when this was written: the rest of round 2, rounds 3 to 8,
+fill and stream-out, and ``make signoff SIGNOFF_ARGS=--record`` (about 80
 minutes). The main build folder's ECO rounds are out of date by their
 stamps (``flow/eco_rip.py`` and ``flow/eco_route.tcl`` changed) and were
 not made again there.

@@ -55,3 +55,4 @@ e18,2026-12-26,454c9d0,eco_round_10,0.022,0.00,0.047,,0,
 e19,2026-12-26,de14495,eco_round_10,0.022,0.00,0.047,,0,
 e20,2026-12-26,de14495,eco_round_10,0.022,0.00,0.047,,0,
 e21,2026-12-26,de14495,eco_round_8,0.022,0.00,0.047,,0,
+s6,2026-12-26,0e91a09,signoff,0.022,0.00,0.047,0,0,1618378

@@ -11,24 +11,24 @@ in IHP SG13G2 at 140 MHz, with twelve single-port SRAMs.
 
 ![routed and filled layout, run E15](runs/routed.png)
 
-**Status: not signed off.** The RTL is frozen. The floorplan was rebuilt
-round the data flow (run record R7): the strip columns stand on the south
-edge with channels sized from their mouth nets, and one open band along the
-north edge holds every port. The design is placed, its clock tree built and
-routed (D2), then repaired on its routed parasitics by the ECO stage in
-eight rounds, each routed again incrementally (E6, run record R9; E7 to
-E10, run record R10; E14 and E15, run record R11; E21, run record R12),
-filled and streamed. The last full sign-off run, S5 on E15 with
-`--record`, ended SIGNOFF OPEN: everything passed but the antenna rule, on
-4 nets. Round 8 (E21) mends those 4 nets with no routing violation and
-timing unchanged (setup +0.022 ns at slow, hold +0.047 ns at fast), and
-sign-off's antenna check passes on E21 in a partial run (`--only`), so
-`signoff/pending` is now empty. The full sign-off run of the flow as it
-stands is made from a clean checkout, rebuilt from synthesis; until it ends
-with SIGNOFF PASS the block is not signed off. The project's own layout
-checks on E15's final database pass: utilization, the clock tree and strip
-lead, taps, decap and spares, and so do scan shift and the four-state
-reset run.
+**Status: E21's database is signed off; closure's clean-checkout run and
+release 1.0 are not made yet.** The RTL is frozen. The floorplan was
+rebuilt round the data flow (run record R7): the strip columns stand on
+the south edge with channels sized from their mouth nets, and one open band
+along the north edge holds every port. The design is placed, its clock tree
+built and routed (D2), then repaired on its routed parasitics by the ECO
+stage in eight rounds, each routed again incrementally (E6, run record R9;
+E7 to E10, run record R10; E14 and E15, run record R11; E21, run record
+R12), filled and streamed. Sign-off run S6 on E21's database, with the
+release bars (`--release`) at 0e91a09, ended SIGNOFF PASS: 30 groups
+pass, with setup +0.022 ns at slow and hold +0.047 ns at fast, no antenna
+net, DRC with the density rules and LVS clean. The rest of `make
+signoff` (the BIST run's power and IR, and the project's layout, scan and
+reset checks) passes on the same database. E21 was made in parts, rounds
+1 to 7 at earlier commits, so closure's own condition, `make signoff`
+from a clean checkout at one commit, still stands: that build runs in
+parts, and has reproduced every stage byte for byte so far, up to ECO
+round 2 (run record R12). Release 1.0 is made from it.
 
 ## Targets and results
 
@@ -47,7 +47,9 @@ E13 a version stopped in its route, at f18becf; E14 and E15 the rounds as
 they stand, at 5e693cf. S5 is the full sign-off run on E15's filled
 database, at 83a2164. E16 to E21 are diode rounds on E15 (run record
 R12): E16 to E18 made the way round 7 is, at 454c9d0; E19 and E20 variants
-of the third; E21 round 8 as the flow now makes it, at de14495.
+of the third; E21 round 8 as the flow now makes it, at de14495. S6 is the
+full sign-off run with the release bars on E21's filled database, at
+0e91a09 (run record R12).
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -68,7 +70,7 @@ of the third; E21 round 8 as the flow now makes it, at de14495.
 | spares | every cell within 150 um of a group | 121 groups placed before the tree, every cell within 144.0 um after the tree and within 144.4 um on E15's final database | C5, `make check-spares` on E15 |
 | supply taps | five per rail on TopMetal2 | five per rail; grid passes | S2 |
 | routing | Metal2 to Metal5 signals, no overflow | global route converges with no overflow; the router ends with no violation, and so does each ECO round's incremental route except E8, whose one short E9 mended, and E13, which was stopped; routing passes | G2, D2, E6 to E15, S5 |
-| antenna | clean | 0 nets after round 8 on the flow's check and on sign-off's antenna check in a partial run (E21); S5 on E15: 4 nets after six rounds of diodes (E10: 3, E6: 55, S2 on D2: 9, S1: 62) | E21, S5 |
+| antenna | clean | 0 nets after round 8 (S6 on E21); S5 on E15: 4 nets after six rounds of diodes (E10: 3, E6: 55, S2 on D2: 9, S1: 62) | S6, S5 |
 | power, static IR drop | 1.6% at the workload's power | workload 101.7 mW, 1.14% on VDD and 1.13% on VSS; BIST 103.0 mW, 1.16% on VDD and 1.14% on VSS | S5 |
 | RTL register match | every register paired | passes | S2 |
 | DRC, LVS, fill | clean | DRC passes on the whole streamed GDS with the project's fill, density rules included; LVS passes with spare and decap cells, the ECO's buffers and its diodes in | S5 |
@@ -127,11 +129,11 @@ when the content of their inputs changes.
 
 ## Open items
 
-- The full sign-off run of the flow as it stands (round 8 included) has
-  not ended yet: it is made from a clean checkout, rebuilt from synthesis
-  in about nine and a half hours, in parts (run record R12). S5 on E15 is
-  the last full run; its one open item, the antenna rule, is mended by
-  round 8 on the flow's check and on sign-off's antenna check (E21).
+- Closure's condition, `make signoff` from a clean checkout at one
+  commit ending SIGNOFF PASS, is not met yet: the clean-checkout build
+  takes about nine and a half hours from synthesis and runs in parts (run
+  record R12). S6 signs off E21's database, which was made in parts at
+  several commits. Release 1.0 waits for the clean-checkout run.
 - The ECO runs in eight rounds (`ECO_ROUNDS ?= 8`): round 1 as in run
   record R9; rounds 2 and 4 the same edits again on the routed database of
   the round before, on its extracted parasitics, with a round of diodes;
