@@ -172,6 +172,47 @@ line:
 - scan shift: 10,999 flops on nine chains, all nine shift: PASS;
 - four-state reset: 20 control bits known after each minimum reset: PASS.
 
+On the same database, also at 0e91a09 plus the density script of the next
+commit, and each with the make target that ``make signoff`` now runs:
+
+- ``make spare-map``: ``Spare groups 121, standard cells 97260, beyond
+  150.0 um: 0``; the farthest cell, ``place39862`` at (801.8, 402.6) um,
+  is 144.4 um from ``spare_32``: PASS;
+- ``make views check-views``: the GDS, the LEF abstract, Liberty models at
+  slow, typical and fast (one corner a run), both netlists, SPEF per corner
+  and the SDC of each mode are built and read back; each SPEF annotates
+  every driver with a load (1,520 drivers without a load, the spare cells'
+  outputs, have none); PASS;
+- ``make density-report`` (``scripts/density_windows.py``), the kit's
+  density deck on the whole streamed GDS, with every 800 um window
+  reported:
+
+  ==========  ========  ==============  ==============  ==============
+  layer       global    global limits   lowest window   highest window
+  ==========  ========  ==============  ==============  ==============
+  Activ       38.45%    35% to 55%      35.17%          40.98%
+  GatPoly     24.55%    at least 15%
+  Metal1      39.25%    35% to 60%      38.22%          40.54%
+  Metal2      37.26%    35% to 60%      27.65%          41.73%
+  Metal3      37.54%    35% to 60%      29.31%          40.92%
+  Metal4      44.93%    35% to 60%      42.25%          46.83%
+  Metal5      36.04%    35% to 60%      31.60%          39.63%
+  TopMetal1   35.47%    25% to 70%
+  TopMetal2   32.09%    25% to 70%
+  ==========  ========  ==============  ==============  ==============
+
+  The window limits are 25% to 65% for Activ and 25% to 75% for Metal1 to
+  Metal5, over 24 windows a layer; the lowest, Metal2's 27.65%, is the
+  window from (800, 800) to (1600, 1600) um, between the strip columns
+  and reaching into the north band. The global figures are those of S6's own
+  density run.
+
+  Its bad input, ``make density-report-bad``, takes the 192,916 Metal2
+  fill shapes (10/22) out of the same GDS; the script then ends with
+  ``FAIL: Metal2 global density 15.72% outside 35.0 to 60.0%`` and
+  ``FAIL: Metal2 window (800.000,0.000) - (1600.000,800.000) at 10.87%,
+  under 25%``, every other layer unchanged, and the target passes.
+
 E21's database is signed off by S6. Closure's own condition, ``make
 signoff`` from a clean checkout at one commit, and release 1.0 wait for
 the clean-checkout build.
@@ -206,10 +247,13 @@ stage by stage:
   process of its own, which the pass before starts the same way), and the
   stage ended with reports (timing, electrical, worst paths, antennas,
   routing) byte for byte E6's;
-- ECO round 2: the edit stage's reports, and the first pass's routing
-  report and list of nets taken up, are byte for byte E7's.
+- ECO round 2: the edit stage's reports, every pass's routing report and
+  list of nets taken up, and the final timing, electrical, worst-path and
+  antenna reports are byte for byte E7's;
+- ECO round 3: its diode count and list of nets taken up are byte for
+  byte E8's.
 
-Left to run when this was written: the rest of round 2, rounds 3 to 8,
+Left to run when this was written: the rest of round 3, rounds 4 to 8,
 fill and stream-out, and ``make signoff SIGNOFF_ARGS=--record`` (about 80
 minutes). The main build folder's ECO rounds are out of date by their
 stamps (``flow/eco_rip.py`` and ``flow/eco_route.tcl`` changed) and were

@@ -151,3 +151,37 @@ check-spares-bad: | $(CHECK_WORK)
 	$(call expect_fail,$(call layout_check,spares,$(CHECK_WORK)/spares_bad.odb),spares_bad,has no spare group within)
 
 check-layout-bad: check-utilization-bad check-clock-tree-bad check-taps-bad check-decap-bad check-spares-bad
+
+# DENSITY FIGURES
+# Global and per-window density of every layer that the kit's density deck
+# checks, on the whole streamed GDS with the project's fill, from the deck
+# itself (scripts/density_windows.py says how every window is reported).
+DENSITY_GDS ?= $(FLOW_DIR)/final.gds
+DENSITY_DIR ?= $(FLOW_DIR)/density
+DENSITY_THREADS ?= 4
+
+.PHONY: density-report density-report-bad
+
+density-report:
+	$(PYTHON_EXE) scripts/density_windows.py --gds $(DENSITY_GDS) --out $(DENSITY_DIR) --threads $(DENSITY_THREADS)
+
+define METAL2_FILL_REMOVED
+import klayout.db as db, sys
+layout = db.Layout()
+layout.read(sys.argv[1])
+fill = layout.find_layer(10, 22)
+removed = 0
+for cell in layout.each_cell():
+    removed += cell.shapes(fill).size()
+    cell.shapes(fill).clear()
+layout.write(sys.argv[2])
+print(f"{removed} Metal2 fill shapes (10/22) removed")
+endef
+export METAL2_FILL_REMOVED
+
+# Expected to fail: the Metal2 fill is taken out of the GDS.
+density-report-bad: | $(CHECK_WORK)
+	printf '%s\n' "$$METAL2_FILL_REMOVED" > $(CHECK_WORK)/metal2_fill_removed.py
+	$(PYTHON_EXE) $(CHECK_WORK)/metal2_fill_removed.py $(DENSITY_GDS) $(CHECK_WORK)/density_bad.gds
+	$(call expect_fail,$(PYTHON_EXE) scripts/density_windows.py --gds $(CHECK_WORK)/density_bad.gds \
+		--out $(CHECK_WORK)/density_bad --threads $(DENSITY_THREADS),density_bad,^FAIL: Metal2)

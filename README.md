@@ -9,72 +9,99 @@ a 64-bit valid/ready port. Per-cell configuration arrives over an 8-bit
 register ring on its own clock. The block is one flat macro, `solent_prd`,
 in IHP SG13G2 at 140 MHz, with twelve single-port SRAMs.
 
-![routed and filled layout, run E15](runs/routed.png)
+![routed and filled layout, run E21](runs/routed.png)
 
-**Status: E21's database is signed off; closure's clean-checkout run and
-release 1.0 are not made yet.** The RTL is frozen. The floorplan was
-rebuilt round the data flow (run record R7): the strip columns stand on
-the south edge with channels sized from their mouth nets, and one open band
-along the north edge holds every port. The design is placed, its clock tree
-built and routed (D2), then repaired on its routed parasitics by the ECO
-stage in eight rounds, each routed again incrementally (E6, run record R9;
-E7 to E10, run record R10; E14 and E15, run record R11; E21, run record
-R12), filled and streamed. Sign-off run S6 on E21's database, with the
-release bars (`--release`) at 0e91a09, ended SIGNOFF PASS: 30 groups
-pass, with setup +0.022 ns at slow and hold +0.047 ns at fast, no antenna
-net, DRC with the density rules and LVS clean. The rest of `make
-signoff` (the BIST run's power and IR, and the project's layout, scan and
-reset checks) passes on the same database. E21 was made in parts, rounds
-1 to 7 at earlier commits, so closure's own condition, `make signoff`
-from a clean checkout at one commit, still stands: that build runs in
-parts, and has reproduced every stage byte for byte so far, up to ECO
-round 2 (run record R12). Release 1.0 is made from it.
+## Status
+
+**E21's final database is signed off: sign-off run S6, with the release
+bars (`--release`), ended SIGNOFF PASS. Release 1.0 is not made yet.**
+Release 1.0 is made from a clean checkout by one `make signoff` of one
+commit; that build reproduces each stage of E21 byte for byte so far and
+runs in parts (run record R12). Until it ends, the figures below are S6's
+and those of the rest of `make signoff` run on the same database.
+
+The RTL is frozen. The floorplan is built round the data flow (run record
+R7): the strip columns stand on the south edge with channels sized from
+their mouth nets, and one open band along the north edge holds every port.
+The design is placed, its clock tree built and routed (D2), then repaired on
+its routed parasitics by the ECO stage in eight rounds, each routed again
+incrementally (run records R9 to R12), filled and streamed.
 
 ## Targets and results
 
-Figures name the run that made them. Runs are recorded in `runs/runs.csv`
-with a note for each in `runs/`. P14, C5, G2 and D2 are placement, clock
-tree and spares, global route and detailed route at c6f1a44 (run record
-R7); S2 is the full sign-off run on the filled database of D2, at c42dd89.
-E6 is the ECO stage on D2 (run record R9, repair at e769fba, route at
-e769fba to cf97b70), and S3 the full sign-off run on its filled database,
-at f6543d9. E7 to E10 are ECO rounds 2 to 5 on E6, made by `make` at
-63b4125 (E7 and E8 from the working tree just before it, with the same
-scripts; run record R10), and S4 the full sign-off run on E10's filled
-database, at 6f13fbf. E11 to E15 are ECO rounds 6 and 7 (run record R11):
-E11 and E12 the first version of round 6 and its diode round, at 11f8c83;
-E13 a version stopped in its route, at f18becf; E14 and E15 the rounds as
-they stand, at 5e693cf. S5 is the full sign-off run on E15's filled
-database, at 83a2164. E16 to E21 are diode rounds on E15 (run record
-R12): E16 to E18 made the way round 7 is, at 454c9d0; E19 and E20 variants
-of the third; E21 round 8 as the flow now makes it, at de14495. S6 is the
-full sign-off run with the release bars on E21's filled database, at
-0e91a09 (run record R12).
+Measured on E21's final database. **S6** is `signoff run
+signoff/solent_prd.toml --release` at 0e91a09; **M** is the rest of `make
+signoff` run on the same database: the BIST run's power and IR, `make
+check-layout`, `check-scan`, `check-reset`, `spare-map`, `views` and
+`check-views` at 0e91a09, and `make density-report` with its script as
+committed after it. P14, C5 and G2 are the placement, clock tree and global
+route stages of the same build, whose reports the clean-checkout build
+reproduces byte for byte. Run record R12 gives the details and report
+lines.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, slow corner (1.08 V, 125 C) | 7.14 ns, setup uncertainty 0.2 ns, 5% OCV | met: setup WNS +0.022 ns at slow (sign-off, maximum RC), worst `u_pwr_r0.dout[10]` to `u_mbist.fail_mask[9]`; the flow's own extraction of E15 reads the same (S4 on E10: -0.126 ns at 3 of 23,929 endpoints; S3 on E6: -0.249 ns at 4; S2 on D2: -0.993 ns at 9) | S5, E15 |
-| hold | met at every corner, uncertainty 0.05 ns | met in func and shift at every corner: worst +0.076 ns at slow, +0.066 ns at typical, +0.047 ns at fast (S2: -0.155 ns at slow) | S5 |
-| register-ring clock | 25 MHz, asynchronous | constrained; sdc, constrained and exceptions pass | S2 |
-| scan shift | 20 MHz, own mode | nine chains (8 x 1,368 or 1,369 on clk, 51 on ring_clk) shift through in simulation on the final database | `make check-scan` on D2, CI |
-| reset | no control output unknown after reset | four-state run passes on the final netlist (20 control bits known after each minimum reset) | `make check-reset` on D2, CI |
-| clock tree | one register tree, strips about 1.0 ns ahead at slow, fanout 8 | register spread 0.40 ns slow, strips 0.80 to 0.89 ns ahead at slow and 0.45 to 0.49 ns at fast after the tree; on E15's final database 0.83 to 0.92 ns at slow and 0.46 to 0.50 ns at fast, register spread 0.565 ns at slow with the three useful skew cells (estimate on the flow's RC), so the clock tree check passes; sign-off's clock slew limit is met after the ECO's sink buffers (S2: 15 pins, worst 306 ps against 150 at `u_mbist.bist_en[11]`) | C5, S5, `make check-clock-tree` on E15 |
+| core clock, slow corner (1.08 V, 125 C) | 7.14 ns, setup uncertainty 0.2 ns, 5% OCV | met: setup WNS +0.022 ns at slow, +1.474 ns at typical, +2.116 ns at fast (sign-off, maximum RC); 49,480 endpoints timed | S6 |
+| hold | met at every corner, uncertainty 0.05 ns | met in func and in shift: +0.076 ns at slow, +0.066 ns at typical, +0.047 ns at fast | S6 |
+| register-ring clock | 25 MHz, asynchronous | 40 ns period, constrained; sdc, constrained, exceptions and crossings pass | S6 |
+| scan shift | 20 MHz, own mode | shift mode setup +4.215 ns at slow; nine chains (8 x 1,368 or 1,369 on clk, 51 on ring_clk) shift through in simulation on the final database | S6, M |
+| reset | no control output unknown after reset | four-state run on the final netlist: 20 control bits known after each minimum reset | M |
+| clock tree | one register tree, strips about 1.0 ns ahead at slow, fanout 8 | strip clock pins 0.83 to 0.92 ns ahead at slow and 0.46 to 0.50 ns at fast; register spread 0.565 ns at slow (estimate on the flow's RC, with three useful skew cells); sign-off: register skew 0.646 ns, insertion 4.16 ns at slow, clock slew 89.5 ps against 150 ps, clocks passes | M, S6 |
 | placed timing | within 5% of the period before the tree | +0.04 ns after detailed placement, +0.002 ns after the tree (slow, fitted RC) | P14, C5 |
-| port budgets | stream 3.2 ns, report 3.6 ns, ring 16 ns | in the SDC from the mean clock arrival; sdc passes | S2 |
-| search bound | all reports within 70,000 cycles | 64,679 cycles at 3 lanes | bench `+test=workload`, S2 |
-| coverage | 90% of lines and branches | coverage passes (6 of 6 items) | S2 |
-| mutants | 26 of 30, 14 of 20 in control | mutants passes; 27 of 30 by the main bench alone | S2 |
-| size | about 32,000 cells (locked limit 64,000) | 70,914 logic cells at 3 lanes; size passes against the locked limit | P4 synthesis, S2 |
-| outline | 1.5:1, 56% utilization when routed | core 2,625.12 x 1,750.14 um (4.59 mm2), die 4.69 mm2; 52.3% placed, 57% routed | P14, D2 |
-| channels | mouth nets within the tracks of each channel | west 286 nets in 132.30 um, east 222 in 105.84 um; 48% to 83% of the horizontal tracks on the route's guides, no overflow | G2, `make mouth-usage` |
-| spares | every cell within 150 um of a group | 121 groups placed before the tree, every cell within 144.0 um after the tree and within 144.4 um on E15's final database | C5, `make check-spares` on E15 |
-| supply taps | five per rail on TopMetal2 | five per rail; grid passes | S2 |
-| routing | Metal2 to Metal5 signals, no overflow | global route converges with no overflow; the router ends with no violation, and so does each ECO round's incremental route except E8, whose one short E9 mended, and E13, which was stopped; routing passes | G2, D2, E6 to E15, S5 |
-| antenna | clean | 0 nets after round 8 (S6 on E21); S5 on E15: 4 nets after six rounds of diodes (E10: 3, E6: 55, S2 on D2: 9, S1: 62) | S6, S5 |
-| power, static IR drop | 1.6% at the workload's power | workload 101.7 mW, 1.14% on VDD and 1.13% on VSS; BIST 103.0 mW, 1.16% on VDD and 1.14% on VSS | S5 |
-| RTL register match | every register paired | passes | S2 |
-| DRC, LVS, fill | clean | DRC passes on the whole streamed GDS with the project's fill, density rules included; LVS passes with spare and decap cells, the ECO's buffers and its diodes in | S5 |
-| decap | the bypass rule of Dally and Poulton, section 5.3.5 | 4,830 pF placed against 2,554 pF needed (1.89 times) | S5, `make check-decap` on E15 |
+| port budgets | stream 3.2 ns, report 3.6 ns, ring 16 ns | in the SDC from the mean clock arrival; port register spread 0.165 ns on clk at slow; sdc passes | S6 |
+| search bound | all reports within 70,000 cycles | 64,679 cycles at 3 lanes; the workload test also passes on the final netlist | S6 |
+| coverage | 90% of lines and branches | 100% of lines and branches, with 5 of 631 points left out by listed reasons | S6 |
+| mutants | 26 of 30, 14 of 20 in control | 90% overall and in control, by the main bench alone | S6 |
+| size | about 32,000 cells (locked limit 64,000 planned) | 69,124 cells, buffers and ties aside; size passes (its bar is 96,000) | S6 |
+| outline | 1.5:1, 56% utilization when routed | core 2,625.12 x 1,750.14 um (aspect 1.4999), die 4,689,605 um2 against 4,690,000; utilization 56.7% | S6, M |
+| channels | mouth nets within the tracks of each channel | west 286 nets in 132.30 um, east 222 in 105.84 um; 48% to 83% of the horizontal tracks on the route's guides, no overflow | G2 |
+| spares | every cell within 150 um of a group | 121 groups, 1,331 cells; every one of 97,260 cells within 150 um, the farthest 144.4 um | M |
+| supply taps | five per rail on TopMetal2 | five per rail; grid passes | S6, M |
+| routing | Metal2 to Metal5 signals, no overflow | no overflow at global route; 0 router violations, 5.855 m of wire | G2, S6 |
+| antenna | clean | 0 nets | S6 |
+| power, static IR drop | 1.6% at the workload's power | workload 101.73 mW: 1.14% on VDD, 1.13% on VSS; BIST 103.03 mW: 1.16% on VDD, 1.14% on VSS | S6, M |
+| RTL register match | every register paired | rtl and equiv pass | S6 |
+| DRC, LVS, fill | clean | DRC passes on the whole streamed GDS with the project's fill and the kit's density rules (590 rules); the kit's extra rules are not run by sign-off on a design of over 10,000 cells. LVS passes: 324,712 instances, 98,706 nets and 160 ports, with spare and decap cells | S6 |
+| gate-level runs | BIST and workload on the final netlist | 20 of 20 (ten tests on the synthesised and on the final netlist, each from four initial states) | S6 |
+| density | the kit's density rules | global 24.6% (GatPoly) to 44.9% (Metal4), each within the kit's limits; lowest 800 um window 27.65% on Metal2 against 25%, highest 46.83% on Metal4 against 75% (`make density-report`, the kit's deck) | M |
+| decap | the bypass rule of Dally and Poulton, section 5.3.5 | 4,830 pF placed against 2,554 pF needed (1.89 times), peak current 85.9 mA | M |
+| hand-off views | GDS, LEF, Liberty at three corners, netlists, SPEF, SDC per mode | built and read back; check-views passes | M |
+
+## Closed and open
+
+Closed: timing in func and shift at every corner, hold, clocks and the
+strip lead, slew, capacitance and fanout, antenna, routing, DRC with the
+density rules, LVS, IR drop at both workloads, decap, spares, scan, reset,
+the gate-level runs, coverage, mutants, the register match, the hand-off
+views, and the floorplan's goals (die area and core aspect), all on E21's
+database.
+
+Open: the clean-checkout `make signoff` of one commit, from which release
+1.0 is made, and the weaknesses listed under Open items below (setup margin
++0.022 ns, the ECO's round structure, two-user resolution, the size against
+the requirement's estimate, and the mutants that no test kills).
+
+## Run history
+
+Runs are recorded in `runs/runs.csv` with a note for each in `runs/`. P14,
+C5, G2 and D2 are placement, clock tree and spares, global route and
+detailed route at c6f1a44 (run record R7); S2 is the full sign-off run on
+the filled database of D2, at c42dd89 (setup -0.993 ns at slow, 9 antenna
+nets). E6 is the ECO stage on D2 (run record R9, repair at e769fba, route
+at e769fba to cf97b70), and S3 the full sign-off run on its filled
+database, at f6543d9 (-0.249 ns at 4 endpoints). E7 to E10 are ECO rounds 2
+to 5 on E6, made by `make` at 63b4125 (E7 and E8 from the working tree just
+before it, with the same scripts; run record R10), and S4 the full sign-off
+run on E10's filled database, at 6f13fbf (-0.126 ns at 3 endpoints, 3
+antenna nets). E11 to E15 are ECO rounds 6 and 7 (run record R11): E11 and
+E12 the first version of round 6 and its diode round, at 11f8c83; E13 a
+version stopped in its route, at f18becf; E14 and E15 the rounds as they
+stand, at 5e693cf. S5 is the full sign-off run on E15's filled database, at
+83a2164: SIGNOFF OPEN on 4 antenna nets alone. E16 to E21 are diode rounds
+on E15 (run record R12): E16 to E18 made the way round 7 is, at 454c9d0;
+E19 and E20 variants of the third; E21 round 8 as the flow now makes it,
+at de14495. S6 is the full sign-off run with the release bars on E21's
+filled database, at 0e91a09 (run record R12).
 
 ## RTL freeze
 
@@ -122,7 +149,8 @@ runs the model tests.
 | `make synth`, `make floorplan`, `make place` | the flow stages, each saving its database in `build/flow/` |
 | `make cts`, `make route`, `make eco`, `make finish`, `make gds` | the later stages; `make eco` repairs on routed parasitics and routes again ahead of fill, and `ECO=0` leaves it out |
 | `make check-layout`, `make check-scan`, `make check-reset` | the project's own checks (each with a `-bad` target) |
-| `make signoff` | the full sign-off run and the project's checks |
+| `make density-report` | global and per-window density of each layer on the streamed GDS, from the kit's density deck, against the kit's limits (with a `-bad` target) |
+| `make signoff` | the full sign-off run, the BIST run's power and IR, the project's checks, the density figures, the spare-cell map, the views with their read-back checks and the layout picture |
 
 `build/` may be a link to a folder outside the checkout. Stages are redone
 when the content of their inputs changes.
@@ -134,6 +162,10 @@ when the content of their inputs changes.
   takes about nine and a half hours from synthesis and runs in parts (run
   record R12). S6 signs off E21's database, which was made in parts at
   several commits. Release 1.0 waits for the clean-checkout run.
+- Not run: sign-off's DRC group runs the kit's main deck (590 rules) and
+  its density rules on the whole GDS, but notes that the kit's extra rules
+  were not run, since the design has over 10,000 cells (S6). The SRAM
+  macros are the kit's black boxes in DRC and LVS, not checked inside.
 - The ECO runs in eight rounds (`ECO_ROUNDS ?= 8`): round 1 as in run
   record R9; rounds 2 and 4 the same edits again on the routed database of
   the round before, on its extracted parasitics, with a round of diodes;
