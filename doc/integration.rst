@@ -133,8 +133,9 @@ Clocks
 
 Both clocks have their trees inside the block. The insertion delay from the
 clock pin to the registers is given below from the tree stage's report of run
-C5 (placement parasitics, spare cells in). The routed figures of the
-final database are not yet taken from a recorded run.
+C5 (placement parasitics, spare cells in), and on the routed parasitics of
+E21's final database (``make check-clock-tree`` on the fill stage's SPEF of
+each corner, run record R12), whose means equal those of sign-off run S6.
 
 .. list-table:: Register insertion delay
    :header-rows: 1
@@ -164,16 +165,42 @@ final database are not yet taken from a recorded run.
      - 0.167 ns
      - 0.164 to 0.170 ns
      - C5
-   * - clk, ring_clk
-     - slow, typical, fast, routed
-     - to be filled from the final run
-     - to be filled from the final run
-     - none yet
+   * - clk
+     - slow, routed
+     - 4.156 ns
+     - 3.731 to 4.377 ns
+     - E21, S6
+   * - clk
+     - typical, routed
+     - 2.632 ns
+     - not computed
+     - S6
+   * - clk
+     - fast, routed
+     - 1.804 ns
+     - 1.545 to 1.919 ns
+     - E21, S6
+   * - ring_clk
+     - slow, routed
+     - 0.381 ns
+     - 0.374 to 0.386 ns
+     - E21, S6
+   * - ring_clk
+     - typical, routed
+     - 0.240 ns
+     - not computed
+     - S6
+   * - ring_clk
+     - fast, routed
+     - 0.160 ns
+     - 0.154 to 0.164 ns
+     - E21, S6
 
 The twelve SRAM strips take ``clk`` from a small tree of their own that runs
 ahead of the register tree, so that their input hold is met. In C5 the
 strips' clock pins are 0.804 to 0.890 ns ahead of the register mean at slow
-and 0.451 to 0.490 ns ahead at fast. This is set inside the block and needs
+and 0.451 to 0.490 ns ahead at fast; on E21's routed parasitics, 0.86 to
+0.98 ns at slow and 0.48 to 0.53 ns at fast. This is set inside the block and needs
 nothing from the chip.
 
 The chip's clock tree should treat ``clk`` and ``ring_clk`` of the block as
@@ -241,15 +268,15 @@ ideal supply at the taps, is smaller:
    * - search workload
      - 101.7 mW
      - 1.14% (13.7 mV)
-     - S5
+     - S5, S6
    * - BIST
      - 103.0 mW
      - 1.16% (13.9 mV)
-     - S5 (BIST configuration)
+     - S5, and E21's database (BIST configuration)
    * - BIST, the larger, at 1.25 times and scaled linearly
      - 128.8 mW
      - 1.45% (17.4 mV)
-     - derived from S5
+     - derived from S5 and E21's BIST run
 
 The block therefore takes 1.45% of the chip's 2%, and the chip's grid may
 drop at most the remaining 0.55% or so (6.6 mV at 1.2 V) between its supply

@@ -212,6 +212,14 @@ commit, and each with the make target that ``make signoff`` now runs:
   ``FAIL: Metal2 global density 15.72% outside 35.0 to 60.0%`` and
   ``FAIL: Metal2 window (800.000,0.000) - (1600.000,800.000) at 10.87%,
   under 25%``, every other layer unchanged, and the target passes.
+- ``make check-clock-tree`` with ``LAYOUT_SPEF`` naming the fill stage's
+  SPEF, so that it reads the routed parasitics of each corner (``make
+  signoff`` now passes it so): register insertion mean 4.156 ns, 3.731 to
+  4.377 ns, spread 0.646 ns at slow; 1.804 ns, 1.545 to 1.919 ns, spread
+  0.374 ns at fast; ring_clk 0.381 ns and 0.160 ns; strip clock pins 0.86
+  to 0.98 ns ahead at slow and 0.48 to 0.53 ns at fast: PASS. The mean
+  and the slow spread equal sign-off's clock arrival and register skew in
+  S6.
 
 E21's database is signed off by S6. Closure's own condition, ``make
 signoff`` from a clean checkout at one commit, and release 1.0 wait for

@@ -46,7 +46,7 @@ lines.
 | register-ring clock | 25 MHz, asynchronous | 40 ns period, constrained; sdc, constrained, exceptions and crossings pass | S6 |
 | scan shift | 20 MHz, own mode | shift mode setup +4.215 ns at slow; nine chains (8 x 1,368 or 1,369 on clk, 51 on ring_clk) shift through in simulation on the final database | S6, M |
 | reset | no control output unknown after reset | four-state run on the final netlist: 20 control bits known after each minimum reset | M |
-| clock tree | one register tree, strips about 1.0 ns ahead at slow, fanout 8 | strip clock pins 0.83 to 0.92 ns ahead at slow and 0.46 to 0.50 ns at fast; register spread 0.565 ns at slow (estimate on the flow's RC, with three useful skew cells); sign-off: register skew 0.646 ns, insertion 4.16 ns at slow, clock slew 89.5 ps against 150 ps, clocks passes | M, S6 |
+| clock tree | one register tree, strips about 1.0 ns ahead at slow, fanout 8 | on the routed SPEF: strip clock pins 0.86 to 0.98 ns ahead at slow and 0.48 to 0.53 ns at fast; register insertion 4.156 ns mean and 0.646 ns spread at slow (three useful skew cells in), 1.804 ns and 0.374 ns at fast; sign-off reads the same mean and a register skew of 0.646 ns, clock slew 89.5 ps against 150 ps, clocks passes | M, S6 |
 | placed timing | within 5% of the period before the tree | +0.04 ns after detailed placement, +0.002 ns after the tree (slow, fitted RC) | P14, C5 |
 | port budgets | stream 3.2 ns, report 3.6 ns, ring 16 ns | in the SDC from the mean clock arrival; port register spread 0.165 ns on clk at slow; sdc passes | S6 |
 | search bound | all reports within 70,000 cycles | 64,679 cycles at 3 lanes; the workload test also passes on the final netlist | S6 |
