@@ -258,11 +258,16 @@ stage by stage:
 - ECO round 2: the edit stage's reports, every pass's routing report and
   list of nets taken up, and the final timing, electrical, worst-path and
   antenna reports are byte for byte E7's;
-- ECO round 3: its diode count and list of nets taken up are byte for
-  byte E8's.
+- ECO rounds 3 to 7: every report of each round (diode counts,
+  edit-stage reports, routing reports and lists of nets taken up for every
+  pass, timing, electrical, worst paths and antennas) is byte for byte
+  that of E8, E9, E10, E14 and E15.
 
-Left to run when this was written: the rest of round 3, rounds 4 to 8,
-fill and stream-out, and ``make signoff SIGNOFF_ARGS=--record`` (about 80
-minutes). The main build folder's ECO rounds are out of date by their
+The build was stopped, by stopping ``make``, as round 8 began, so that
+round 7's database stands saved and round 8 has no database yet. Left to
+run: round 8 (about 45 minutes; E21 is its reference), fill and
+stream-out, and ``make signoff SIGNOFF_ARGS="--record --release"``, which
+now also makes the density report, the spare-cell map, the views and their
+checks and the picture (about two hours). The main build folder's ECO rounds are out of date by their
 stamps (``flow/eco_rip.py`` and ``flow/eco_route.tcl`` changed) and were
 not made again there.

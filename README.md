@@ -16,8 +16,9 @@ in IHP SG13G2 at 140 MHz, with twelve single-port SRAMs.
 **E21's final database is signed off: sign-off run S6, with the release
 bars (`--release`), ended SIGNOFF PASS. Release 1.0 is not made yet.**
 Release 1.0 is made from a clean checkout by one `make signoff` of one
-commit; that build reproduces each stage of E21 byte for byte so far and
-runs in parts (run record R12). Until it ends, the figures below are S6's
+commit; that build runs in parts and has reproduced every stage up to ECO
+round 7 byte for byte (E15's reports); round 8, fill and sign-off are
+left (run record R12). Until it ends, the figures below are S6's
 and those of the rest of `make signoff` run on the same database.
 
 The RTL is frozen. The floorplan is built round the data flow (run record
@@ -159,8 +160,9 @@ when the content of their inputs changes.
 
 - Closure's condition, `make signoff` from a clean checkout at one
   commit ending SIGNOFF PASS, is not met yet: the clean-checkout build
-  takes about nine and a half hours from synthesis and runs in parts (run
-  record R12). S6 signs off E21's database, which was made in parts at
+  takes about ten hours from synthesis to the end of sign-off and runs in
+  parts; it stands at ECO round 7, every stage so far byte for byte the
+  main build's (run record R12). S6 signs off E21's database, which was made in parts at
   several commits. Release 1.0 waits for the clean-checkout run.
 - Not run: sign-off's DRC group runs the kit's main deck (590 rules) and
   its density rules on the whole GDS, but notes that the kit's extra rules
