@@ -14,7 +14,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=
 	YOSYS_EXE=$(shell command -v yosys) OPENROAD_EXE=$(shell command -v openroad) TMPDIR=/tmp
 OPENROAD = openroad -no_init -exit
 
-.PHONY: synth unit-cells floorplan place check-floorplan check-floorplan-bad clean test signoff
+.PHONY: synth unit-cells floorplan place check-floorplan check-floorplan-bad clean test signoff release
 
 # INPUT STAMPS
 # A stage reruns when the content of its inputs changes, not their dates, so a
@@ -103,6 +103,13 @@ signoff: $(FLOW_DIR)/final.gds
 	$(MAKE) -k check-layout check-scan check-reset density-report spare-map views check-views picture \
 		LAYOUT_SPEF=$(FLOW_DIR)/final.spef || status=1; \
 	exit $$status
+
+# The release bars, on the same final database, once the record that make
+# signoff wrote with SIGNOFF_ARGS=--record is committed: signoff compares a
+# release's figures with the record and so refuses both in one run. Its own
+# folder keeps make signoff's reports, which the layout checks read.
+release: $(FLOW_DIR)/final.gds
+	signoff run signoff/solent_prd.toml -j 8 --release --out build/signoff/release
 
 include flow/backend.mk
 include scripts/checks.mk
