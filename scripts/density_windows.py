@@ -60,6 +60,10 @@ def main():
     for path in (args.gds, deck, rules_path, default_path):
         if not os.path.isfile(path):
             fail(f"{path} is missing")
+    # KLayout takes a relative report path against the input's folder, with
+    # links resolved, so every path that the deck gets is made absolute.
+    args.gds = os.path.abspath(args.gds)
+    args.out = os.path.abspath(args.out)
     os.makedirs(args.out, exist_ok=True)
 
     with open(rules_path) as file:
@@ -90,6 +94,13 @@ def main():
         fail(f"the kit's density deck ended with status {status} (see {log})")
     with open(log) as file:
         text = file.read()
+    # KLayout can end with status 0 after an error in its clean-up (such as
+    # a report that it could not write), so its log and report are read too.
+    error = re.search(r"^ERROR: .*$", text, re.MULTILINE)
+    if error:
+        fail(f"the kit's density deck reported {error.group(0)} (see {log})")
+    if not os.path.isfile(report):
+        fail(f"the kit's density deck wrote no report {report} (see {log})")
 
     rows = []
     failures = []
