@@ -8,13 +8,13 @@ TopMetal2 taps. Everything below is what the chip needs from the block and
 what it must give it. The views are built from the final database by
 ``make views`` (section Views).
 
-E21's database is signed off: sign-off run S6 (run record R12), with the
-release bars, ended SIGNOFF PASS, with timing met at every corner in both
-modes (setup +0.022 ns at slow, hold +0.047 ns at fast), no antenna net, and
-DRC and LVS clean. Release 1.0 is made from a clean-checkout rebuild of the
-same flow, which has not ended yet; the views are built from its final
-database. The README lists the open items. Figures below name the run that
-made them, and a figure that no run has made yet says so.
+Release 1.0's final database is signed off. ``make signoff`` from a clean
+checkout (run S9, run record R13) rebuilt it from synthesis and ended
+SIGNOFF PASS, with timing met at every corner in both modes (setup +0.022 ns
+at slow, hold +0.047 ns at fast), no antenna net, and DRC and LVS clean; the
+release bars (run S10) then passed with nothing open. The views are built
+from that database by the same ``make signoff``. The README lists the open
+items. Figures below name the run that made them.
 
 Interfaces
 ----------
@@ -134,8 +134,9 @@ Clocks
 Both clocks have their trees inside the block. The insertion delay from the
 clock pin to the registers is given below from the tree stage's report of run
 C5 (placement parasitics, spare cells in), and on the routed parasitics of
-E21's final database (``make check-clock-tree`` on the fill stage's SPEF of
-each corner, run record R12), whose means equal those of sign-off run S6.
+the final database (``make check-clock-tree`` in S9's ``make signoff``, on the
+fill stage's SPEF of each corner, run record R13), whose means equal
+sign-off's clock arrival in S9.
 
 .. list-table:: Register insertion delay
    :header-rows: 1
@@ -169,37 +170,37 @@ each corner, run record R12), whose means equal those of sign-off run S6.
      - slow, routed
      - 4.156 ns
      - 3.731 to 4.377 ns
-     - E21, S6
+     - S9
    * - clk
      - typical, routed
      - 2.632 ns
      - not computed
-     - S6
+     - S9
    * - clk
      - fast, routed
      - 1.804 ns
      - 1.545 to 1.919 ns
-     - E21, S6
+     - S9
    * - ring_clk
      - slow, routed
      - 0.381 ns
      - 0.374 to 0.386 ns
-     - E21, S6
+     - S9
    * - ring_clk
      - typical, routed
      - 0.240 ns
      - not computed
-     - S6
+     - S9
    * - ring_clk
      - fast, routed
      - 0.160 ns
      - 0.154 to 0.164 ns
-     - E21, S6
+     - S9
 
 The twelve SRAM strips take ``clk`` from a small tree of their own that runs
 ahead of the register tree, so that their input hold is met. In C5 the
 strips' clock pins are 0.804 to 0.890 ns ahead of the register mean at slow
-and 0.451 to 0.490 ns ahead at fast; on E21's routed parasitics, 0.86 to
+and 0.451 to 0.490 ns ahead at fast; on the final database's routed parasitics (S9), 0.86 to
 0.98 ns at slow and 0.48 to 0.53 ns at fast. This is set inside the block and needs
 nothing from the chip.
 
@@ -268,20 +269,20 @@ ideal supply at the taps, is smaller:
    * - search workload
      - 101.7 mW
      - 1.14% (13.7 mV)
-     - S5, S6
+     - S9
    * - BIST
      - 103.0 mW
      - 1.16% (13.9 mV)
-     - S5, and E21's database (BIST configuration)
+     - S9 (the BIST configuration)
    * - BIST, the larger, at 1.25 times and scaled linearly
      - 128.8 mW
      - 1.45% (17.4 mV)
-     - derived from S5 and E21's BIST run
+     - derived from S9's BIST run
 
 The block therefore takes 1.45% of the chip's 2%, and the chip's grid may
 drop at most the remaining 0.55% or so (6.6 mV at 1.2 V) between its supply
 and the taps at 1.25 times the peak power. The peak supply current of the
-block is 85.8 mA (S2's BIST power at 1.2 V, run record R7). How it divides
+block is 85.9 mA (S9's BIST power, 103.03 mW, at 1.2 V, run record R13). How it divides
 among the taps has not been computed. The locked block limit has not been
 changed to match this split, and that needs agreement with the chip team.
 
@@ -395,7 +396,7 @@ The procedure is as follows.
 While BIST runs, ``s_axis_tready`` is low from one cycle before the first
 macro's BIST enable rises to one cycle after the last falls, and beats
 offered then are not taken. BIST draws about the same power as the search
-workload (102.9 mW against 101.6 mW in S2).
+workload (103.03 mW against 101.73 mW in S9).
 
 Views
 -----

@@ -56,3 +56,8 @@ e19,2026-12-26,de14495,eco_round_10,0.022,0.00,0.047,,0,
 e20,2026-12-26,de14495,eco_round_10,0.022,0.00,0.047,,0,
 e21,2026-12-26,de14495,eco_round_8,0.022,0.00,0.047,,0,
 s6,2026-12-26,0e91a09,signoff,0.022,0.00,0.047,0,0,1618378
+b1,2026-12-26,a6761b1,clean_build_final,0.022,0.00,0.047,0,0,1618378
+s7,2026-12-26,a6761b1,signoff,0.022,0.00,0.047,0,0,1618378
+s8,2026-12-26,1e76684,signoff_release,0.022,0.00,0.047,0,0,1618378
+s9,2026-12-26,a9f25ca,signoff,0.022,0.00,0.047,0,0,1618378
+s10,2026-12-27,a9f25ca,signoff_release,0.022,0.00,0.047,0,0,1618378

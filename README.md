@@ -9,78 +9,88 @@ a 64-bit valid/ready port. Per-cell configuration arrives over an 8-bit
 register ring on its own clock. The block is one flat macro, `solent_prd`,
 in IHP SG13G2 at 140 MHz, with twelve single-port SRAMs.
 
-![routed and filled layout, run E21](runs/routed.png)
+![routed and filled layout of the release's final database, run S9](runs/routed.png)
 
 ## Status
 
-**E21's final database is signed off: sign-off run S6, with the release
-bars (`--release`), ended SIGNOFF PASS. Release 1.0 is not made yet.**
-Release 1.0 is made from a clean checkout by one `make signoff` of one
-commit; that build runs in parts and has reproduced every stage up to ECO
-round 7 byte for byte (E15's reports); round 8, fill and sign-off are
-left (run record R12). Until it ends, the figures below are S6's
-and those of the rest of `make signoff` run on the same database.
+**Release 1.0 is the commit tagged `v1.0`, and its design is signed
+off.** In a clean checkout, `make` rebuilt the design from synthesis in a
+build folder begun empty, in parts, at commits from de14495 on whose stage
+inputs are those of a9f25ca (run records R12 and R13); then `make signoff
+SIGNOFF_ARGS=--record` at a9f25ca (run S9) found every stage current and
+ended SIGNOFF PASS, with every project check passing on the final
+database. The release bars, `make release` (run S10, at the same commit), then
+ended SIGNOFF PASS with nothing open and every recorded figure within 2% of
+S9's record. The commits after a9f25ca change records and documents only.
+`signoff/pending` is empty. Run record R13 gives both runs, the tapeout
+checklist and the exit criteria.
 
 The RTL is frozen. The floorplan is built round the data flow (run record
 R7): the strip columns stand on the south edge with channels sized from
 their mouth nets, and one open band along the north edge holds every port.
-The design is placed, its clock tree built and routed (D2), then repaired on
-its routed parasitics by the ECO stage in eight rounds, each routed again
-incrementally (run records R9 to R12), filled and streamed.
+The design is placed, its clock tree built and routed, then repaired on its
+routed parasitics by the ECO stage in eight rounds, each routed again
+incrementally (run records R9 to R12), filled and streamed. The clean
+checkout's build made every stage's reports byte for byte those of the
+main build's runs (C5, G2, D2, E6 to E10, E14, E15, E21), so its final
+database is E21's (run records R12 and R13).
 
 ## Targets and results
 
-Measured on E21's final database. **S6** is `signoff run
-signoff/solent_prd.toml --release` at 0e91a09; **M** is the rest of `make
-signoff` run on the same database: the BIST run's power and IR, `make
-check-layout`, `check-scan`, `check-reset`, `spare-map`, `views` and
-`check-views` at 0e91a09, and `make density-report` with its script as
-committed after it. P14, C5 and G2 are the placement, clock tree and global
-route stages of the same build, whose reports the clean-checkout build
-reproduces byte for byte. Run record R12 gives the details and report
-lines.
+Measured on the final database. **S9** is `make signoff
+SIGNOFF_ARGS=--record` at a9f25ca from a clean checkout: the sign-off run
+`signoff run signoff/solent_prd.toml`, the BIST run's power and IR, `make
+check-layout`, `check-scan`, `check-reset`, `density-report`, `spare-map`,
+`views`, `check-views` and the picture. **S10** is `make release`, the
+release bars on the same database. P14, C5 and G2 are the placement, clock
+tree and global route stages, whose reports the clean checkout's build
+made byte for byte. Run record R13 gives the report lines.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, slow corner (1.08 V, 125 C) | 7.14 ns, setup uncertainty 0.2 ns, 5% OCV | met: setup WNS +0.022 ns at slow, +1.474 ns at typical, +2.116 ns at fast (sign-off, maximum RC); 49,480 endpoints timed | S6 |
-| hold | met at every corner, uncertainty 0.05 ns | met in func and in shift: +0.076 ns at slow, +0.066 ns at typical, +0.047 ns at fast | S6 |
-| register-ring clock | 25 MHz, asynchronous | 40 ns period, constrained; sdc, constrained, exceptions and crossings pass | S6 |
-| scan shift | 20 MHz, own mode | shift mode setup +4.215 ns at slow; nine chains (8 x 1,368 or 1,369 on clk, 51 on ring_clk) shift through in simulation on the final database | S6, M |
-| reset | no control output unknown after reset | four-state run on the final netlist: 20 control bits known after each minimum reset | M |
-| clock tree | one register tree, strips about 1.0 ns ahead at slow, fanout 8 | on the routed SPEF: strip clock pins 0.86 to 0.98 ns ahead at slow and 0.48 to 0.53 ns at fast; register insertion 4.156 ns mean and 0.646 ns spread at slow (three useful skew cells in), 1.804 ns and 0.374 ns at fast; sign-off reads the same mean and a register skew of 0.646 ns, clock slew 89.5 ps against 150 ps, clocks passes | M, S6 |
+| core clock, slow corner (1.08 V, 125 C) | 7.14 ns, setup uncertainty 0.2 ns, 5% OCV | met: setup WNS +0.022 ns at slow, +1.474 ns at typical, +2.116 ns at fast (sign-off, maximum RC); 49,480 endpoints timed | S9, S10 |
+| hold | met at every corner, uncertainty 0.05 ns | met in func and in shift: +0.076 ns at slow, +0.066 ns at typical, +0.047 ns at fast | S9, S10 |
+| register-ring clock | 25 MHz, asynchronous | 40 ns period, constrained; sdc, constrained, exceptions and crossings pass | S9 |
+| scan shift | 20 MHz, own mode | shift mode setup +4.215 ns at slow; nine chains (8 x 1,368 or 1,369 on clk, 51 on ring_clk) shift through in simulation on the final database | S9 |
+| reset | no control output unknown after reset | four-state run on the final netlist: 20 control bits known after each minimum reset | S9 |
+| clock tree | one register tree, strips about 1.0 ns ahead at slow, fanout 8 | on the routed SPEF: strip clock pins 0.86 to 0.98 ns ahead at slow and 0.48 to 0.53 ns at fast; register insertion 4.156 ns mean and 0.646 ns spread at slow (three useful skew cells in), 1.804 ns and 0.374 ns at fast; sign-off reads the same mean and a register skew of 0.646 ns, clock slew 89.5 ps against 150 ps, clocks passes | S9 |
 | placed timing | within 5% of the period before the tree | +0.04 ns after detailed placement, +0.002 ns after the tree (slow, fitted RC) | P14, C5 |
-| port budgets | stream 3.2 ns, report 3.6 ns, ring 16 ns | in the SDC from the mean clock arrival; port register spread 0.165 ns on clk at slow; sdc passes | S6 |
-| search bound | all reports within 70,000 cycles | 64,679 cycles at 3 lanes; the workload test also passes on the final netlist | S6 |
-| coverage | 90% of lines and branches | 100% of lines and branches, with 5 of 631 points left out by listed reasons | S6 |
-| mutants | 26 of 30, 14 of 20 in control | 90% overall and in control, by the main bench alone | S6 |
-| size | about 32,000 cells (locked limit 64,000 planned) | 69,124 cells, buffers and ties aside; size passes (its bar is 96,000) | S6 |
-| outline | 1.5:1, 56% utilization when routed | core 2,625.12 x 1,750.14 um (aspect 1.4999), die 4,689,605 um2 against 4,690,000; utilization 56.7% | S6, M |
+| port budgets | stream 3.2 ns, report 3.6 ns, ring 16 ns | in the SDC from the mean clock arrival; port register spread 0.165 ns on clk at slow; sdc passes | S9 |
+| search bound | all reports within 70,000 cycles | 64,679 cycles at 3 lanes; the workload test also passes on the final netlist | S9 |
+| coverage | 90% of lines and branches | 100% of lines and branches, with 5 of 631 points left out by listed reasons | S9 |
+| mutants | 26 of 30, 14 of 20 in control | 90% overall and in control, by the main bench alone, as the release bars count them; 93.3% and 95% with the extra fault bench | S10, S9 |
+| size | about 32,000 cells (locked limit 64,000 planned) | 69,124 cells, buffers and ties aside; size passes (its bar is 96,000) | S9 |
+| outline | 1.5:1, 56% utilization when routed | core 2,625.12 x 1,750.14 um (aspect 1.4999), die 4,689,605 um2 against 4,690,000; utilization 56.7% | S9 |
 | channels | mouth nets within the tracks of each channel | west 286 nets in 132.30 um, east 222 in 105.84 um; 48% to 83% of the horizontal tracks on the route's guides, no overflow | G2 |
-| spares | every cell within 150 um of a group | 121 groups, 1,331 cells; every one of 97,260 cells within 150 um, the farthest 144.4 um | M |
-| supply taps | five per rail on TopMetal2 | five per rail; grid passes | S6, M |
-| routing | Metal2 to Metal5 signals, no overflow | no overflow at global route; 0 router violations, 5.855 m of wire | G2, S6 |
-| antenna | clean | 0 nets | S6 |
-| power, static IR drop | 1.6% at the workload's power | workload 101.73 mW: 1.14% on VDD, 1.13% on VSS; BIST 103.03 mW: 1.16% on VDD, 1.14% on VSS | S6, M |
-| RTL register match | every register paired | rtl and equiv pass | S6 |
-| DRC, LVS, fill | clean | DRC passes on the whole streamed GDS with the project's fill and the kit's density rules (590 rules); the kit's extra rules are not run by sign-off on a design of over 10,000 cells. LVS passes: 324,712 instances, 98,706 nets and 160 ports, with spare and decap cells | S6 |
-| gate-level runs | BIST and workload on the final netlist | 20 of 20 (ten tests on the synthesised and on the final netlist, each from four initial states) | S6 |
-| density | the kit's density rules | global 24.6% (GatPoly) to 44.9% (Metal4), each within the kit's limits; lowest 800 um window 27.65% on Metal2 against 25%, highest 46.83% on Metal4 against 75% (`make density-report`, the kit's deck) | M |
-| decap | the bypass rule of Dally and Poulton, section 5.3.5 | 4,830 pF placed against 2,554 pF needed (1.89 times), peak current 85.9 mA | M |
-| hand-off views | GDS, LEF, Liberty at three corners, netlists, SPEF, SDC per mode | built and read back; check-views passes | M |
+| spares | every cell within 150 um of a group | 121 groups, 1,331 cells; every one of 97,260 cells within 150 um, the farthest 144.4 um | S9 |
+| supply taps | five per rail on TopMetal2 | five per rail; grid passes | S9 |
+| routing | Metal2 to Metal5 signals, no overflow | no overflow at global route; 0 router violations, 5.855 m of wire | G2, S9 |
+| antenna | clean | 0 nets | S9, S10 |
+| power, static IR drop | 1.6% at the workload's power | workload 101.73 mW: 1.14% on VDD, 1.13% on VSS; BIST 103.03 mW: 1.16% on VDD, 1.14% on VSS | S9 |
+| RTL register match | every register paired | rtl and equiv pass; 18 of 36,390 compare points rest on 20,000 random cycles, not on a proof | S9 |
+| DRC, LVS, fill | clean | DRC passes on the whole streamed GDS with the project's fill: the kit's main and extra rules, 862 in all, and its density rules (S9); the release bars leave the extra rules out on a design of over 10,000 cells (590 rules, S10). The SRAMs are the kit's black boxes. LVS passes: 324,712 instances, 98,706 nets and 160 ports, with spare and decap cells | S9, S10 |
+| gate-level runs | BIST and workload on the final netlist | 20 of 20 (ten tests on the synthesised and on the final netlist, each from four initial states), with the kit's SRAM models | S9 |
+| density | the kit's density rules | global 24.6% (GatPoly) to 44.9% (Metal4), each within the kit's limits; lowest 800 um window 27.65% on Metal2 against 25%, highest 46.83% on Metal4 against 75% (`make density-report`, the kit's deck) | S9 |
+| decap | the bypass rule of Dally and Poulton, section 5.3.5 | 4,830 pF placed against 2,554 pF needed (1.89 times), peak current 85.9 mA | S9 |
+| hand-off views | GDS, LEF, Liberty at three corners, netlists, SPEF, SDC per mode | built and read back; check-views passes | S9 |
+| record | the main figures within 2% of `runs/signoff.csv` | S9's figures recorded; 17 of 17 within 2% at the release | S9, S10 |
 
 ## Closed and open
 
-Closed: timing in func and shift at every corner, hold, clocks and the
-strip lead, slew, capacitance and fanout, antenna, routing, DRC with the
-density rules, LVS, IR drop at both workloads, decap, spares, scan, reset,
-the gate-level runs, coverage, mutants, the register match, the hand-off
-views, and the floorplan's goals (die area and core aspect), all on E21's
-database.
+Closed, on the release's final database: timing in func and shift at every
+corner, hold, clocks and the strip lead, slew, capacitance and fanout,
+antenna, routing, DRC with the kit's extra and density rules, LVS, IR drop
+at both workloads, decap, spares, scan, reset, the gate-level runs,
+coverage, mutants, the register match, the hand-off views, the
+floorplan's goals (die area and core aspect), the record, and closure's
+condition: `make signoff` of one commit from a clean checkout ending
+SIGNOFF PASS with every project check passing (S9), then the release bars
+(S10).
 
-Open: the clean-checkout `make signoff` of one commit, from which release
-1.0 is made, and the weaknesses listed under Open items below (setup margin
-+0.022 ns, the ECO's round structure, two-user resolution, the size against
-the requirement's estimate, and the mutants that no test kills).
+Open: the weaknesses listed under Open items below (setup margin +0.022
+ns, the ECO's round structure, two-user resolution, the size against the
+requirement's estimate, the mutants that no test kills, and what
+sign-off's own notes say it left out or estimated).
 
 ## Run history
 
@@ -102,7 +112,11 @@ stand, at 5e693cf. S5 is the full sign-off run on E15's filled database, at
 on E15 (run record R12): E16 to E18 made the way round 7 is, at 454c9d0;
 E19 and E20 variants of the third; E21 round 8 as the flow now makes it,
 at de14495. S6 is the full sign-off run with the release bars on E21's
-filled database, at 0e91a09 (run record R12).
+filled database, at 0e91a09 (run record R12). S7 to S10 are made in a clean checkout on its
+own final database, E21's made again (run record R13): S7 is `make signoff`
+with `--record` at a6761b1 (sign-off passed, the density step failed on a
+path fault of its script), S8 the release bars at 1e76684, S9 `make
+signoff` with `--record` at a9f25ca, and S10 the release bars at a9f25ca.
 
 ## RTL freeze
 
@@ -152,22 +166,56 @@ runs the model tests.
 | `make check-layout`, `make check-scan`, `make check-reset` | the project's own checks (each with a `-bad` target) |
 | `make density-report` | global and per-window density of each layer on the streamed GDS, from the kit's density deck, against the kit's limits (with a `-bad` target) |
 | `make signoff` | the full sign-off run, the BIST run's power and IR, the project's checks, the density figures, the spare-cell map, the views with their read-back checks and the layout picture |
+| `make release` | the release bars on the same database, once `make signoff SIGNOFF_ARGS=--record` has written the record and it is committed (signoff refuses both in one run) |
 
 `build/` may be a link to a folder outside the checkout. Stages are redone
 when the content of their inputs changes.
 
 ## Open items
 
-- Closure's condition, `make signoff` from a clean checkout at one
-  commit ending SIGNOFF PASS, is not met yet: the clean-checkout build
-  takes about ten hours from synthesis to the end of sign-off and runs in
-  parts; it stands at ECO round 7, every stage so far byte for byte the
-  main build's (run record R12). S6 signs off E21's database, which was made in parts at
-  several commits. Release 1.0 waits for the clean-checkout run.
-- Not run: sign-off's DRC group runs the kit's main deck (590 rules) and
-  its density rules on the whole GDS, but notes that the kit's extra rules
-  were not run, since the design has over 10,000 cells (S6). The SRAM
-  macros are the kit's black boxes in DRC and LVS, not checked inside.
+- The clean-checkout build takes about ten hours from synthesis to the
+  end of sign-off, so it was run in parts, `make` taking up each stage
+  where the last part ended by the content stamps of its inputs (run
+  records R12 and R13). One part, round 1's third route pass, stopped
+  partway, was run again from the second pass's saved database in the
+  environment that `make` gives the stage, and its reports came out byte
+  for byte E6's (R12). CI runs the flow only through global placement.
+- Not checked: the SRAM macros are the kit's black boxes in DRC and LVS,
+  compared at their pins and not inside. The kit's wells deck marks 1,550
+  NW.b1 spots, all of them inside the macros' outlines (a probe of their
+  positions, run record R13), which sign-off does not count. The release
+  bars leave the kit's extra DRC rules out on a design of over 10,000
+  cells; S7 and S9, without those bars, ran them on the same GDS (862
+  rules, 0 markers).
+- Left out or estimated by sign-off, as its groups note on S9 and S10:
+  - rtl: 18 of 36,390 compare points rest on 20,000 random cycles and are
+    not proved (`u_pair_product.hop_real[25]`,
+    `u_report_fifo.output_word[29]`, `u_report_fifo.storage[0][29]` and 15
+    more); rtl and equiv compare only with `scan_en` and `test_mode` low,
+    and not the nine `scan_out` outputs (the scan shift run covers those);
+  - power: activity comes from a run without cell delays, so glitch power
+    is left out; IR: a static drop with ideal supplies at the five pin
+    shapes of each rail on TopMetal2;
+  - corners: the kit's extraction rules are nominal only, and the maximum
+    and minimum RC are its capacitance times 1.12 and 0.88;
+  - crossings: structure only (Gray coding, pulse widths and the data's
+    stability are left to the bench), and mode shift was not searched;
+  - constrained: `rst_n` and `ring_rst_n` are timed by `set_max_delay`
+    alone, with no port budget; electrical: antenna diodes count as
+    capacitance and not as fanout; routing: the router's checker skips
+    some LEF58_ENCLOSURE rules of the LEF;
+  - mutants: 15 drawn mutants were set aside by sign-off's rule, without
+    proof, and drawn again; coverage: 5 of 631 points left out by the
+    reasons the bench lists, of which the two in `mbist` are argued from
+    the RTL and not proved.
+- The ECO's edit stage (`flow/eco.tcl`) ends its incremental global route
+  without naming a congestion report, and in rounds 2 and 4 the tool wrote
+  the report of one overflowed edge (capacity 0, usage 1, on `net40717`)
+  into the working folder under a file name of unreadable bytes; the
+  detailed route that follows ends with 0 violations. Round 6
+  (`flow/eco_size.tcl`) names its report and leaves no such file. Naming
+  it in `flow/eco.tcl` reruns all eight rounds, and is left for a later
+  full rerun.
 - The ECO runs in eight rounds (`ECO_ROUNDS ?= 8`): round 1 as in run
   record R9; rounds 2 and 4 the same edits again on the routed database of
   the round before, on its extracted parasitics, with a round of diodes;
