@@ -24,7 +24,7 @@ VIEW_FILES = $(addprefix $(VIEWS_DIR)/solent_prd,.gds .lef .v _pg.v) \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/solent_prd_$(corner).lib $(VIEWS_DIR)/solent_prd_$(corner).spef) \
 	$(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/solent_prd_$(mode).sdc)
 
-.PHONY: views check-views check-views-bad pin-table
+.PHONY: views check-views check-views-bad views-model-bad pin-table
 
 views: $(VIEW_FILES)
 
@@ -62,11 +62,14 @@ $(VIEWS_DIR)/solent_prd_%.sdc: constraints/solent_prd_%.sdc $(VIEWS_DB) $(VIEWS_
 		$(VIEWS_OPENROAD) -log $(VIEWS_DIR)/logs/sdc_$*.log scripts/views_sdc.tcl
 
 # TIMING MODELS
-# One corner a run, in the functional mode, on that corner's parasitics.
+# One corner a run, in the functional mode without its driving cells, on that
+# corner's parasitics.
+views_model = VIEWS_CORNER=$(1) VIEWS_LIBS="$(corner_libs_$(1))" VIEWS_SPEF=$(corner_spef_$(1)) \
+	VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(2) VIEWS_SDC_DIR=$(3) \
+		$(VIEWS_OPENROAD) -log $(2)/logs/model_$(1).log scripts/views_model.tcl
+
 $(VIEWS_DIR)/solent_prd_%.lib: $(VIEWS_DIR)/solent_prd_func.sdc $(VIEWS_DB) scripts/views_model.tcl
-	VIEWS_CORNER=$* VIEWS_LIBS="$(corner_libs_$*)" VIEWS_SPEF=$(corner_spef_$*) \
-	VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) \
-		$(VIEWS_OPENROAD) -log $(VIEWS_DIR)/logs/model_$*.log scripts/views_model.tcl
+	$(call views_model,$*,$(VIEWS_DIR),$(VIEWS_DIR))
 
 # PIN TABLE OF THE INTEGRATION NOTES
 pin-table: $(VIEWS_DB)
@@ -102,3 +105,16 @@ check-views-bad: views
 	! cmp -s $(VIEWS_DIR)/solent_prd_shift.sdc $(VIEWS_CHECK_DIR)/bad/solent_prd_shift.sdc
 	! $(call views_check,sdc,VIEW_MODE=shift VIEWS_SDC_DIR=$(VIEWS_CHECK_DIR)/bad) 2>&1 | tee $(VIEWS_CHECK_DIR)/bad/sdc.log
 	grep -q "^FAIL:.*port 'scan_out\[9\]' not found" $(VIEWS_CHECK_DIR)/bad/sdc.log
+
+# Expected to fail: the functional SDC given to the model writer sets the
+# driving cells again inside a loop, a form that the model's filter does not
+# take out, so the timer's own constraints still hold them. Only the FAIL line
+# that names a driving cell counts.
+views-model-bad: $(VIEWS_DIR)/solent_prd_func.sdc $(VIEWS_DB) $(VIEWS_SPEF_SLOW) scripts/views_model.tcl
+	mkdir -p $(VIEWS_CHECK_DIR)/model_bad/logs
+	{ cat $<; echo 'foreach port [all_inputs] { set_driving_cell -lib_cell sg13g2_buf_4 -pin X $$port }'; } \
+		> $(VIEWS_CHECK_DIR)/model_bad/solent_prd_func.sdc
+	! $(call views_model,$(SLOW_CORNER),$(VIEWS_CHECK_DIR)/model_bad,$(VIEWS_CHECK_DIR)/model_bad) \
+		> $(VIEWS_CHECK_DIR)/model_bad/run.log 2>&1
+	grep -q "^FAIL: the constraints read for the $(SLOW_CORNER) model still set a driving cell" \
+		$(VIEWS_CHECK_DIR)/model_bad/run.log
