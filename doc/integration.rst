@@ -405,7 +405,8 @@ Views
 database (``VIEWS_DB``, by default ``$(FLOW_DIR)/final.odb``) and the files
 that the flow writes beside it. ``make check-views`` reads each back, and
 ``make check-views-bad`` shows that the SDC check fails on a planted port
-name that the block lacks. The views are build products and are not
+name that the block lacks, and ``make views-model-bad`` that the model
+writer fails on driving cells left in its constraints. The views are build products and are not
 committed.
 
 .. list-table:: Hand-off views
@@ -430,8 +431,8 @@ committed.
      - ``solent_prd_slow_1p08V_125C.lib``, ``solent_prd_typ_1p20V_25C.lib``,
        ``solent_prd_fast_1p32V_m40C.lib``
      - ``write_timing_model``, one corner a run, on that corner's libraries
-       and routed SPEF with the functional SDC; supply pins written as
-       pg_pin at the corner's voltage
+       and routed SPEF with the functional SDC less its driving cells;
+       supply pins written as pg_pin at the corner's voltage
      - read with the abstract into a wrapper around ``solent_prd``; every
        interface timed through the model at every corner
    * - netlist
@@ -459,3 +460,10 @@ committed.
 
 The timing models hold only the paths at the ports. They carry the block's
 own clock insertion, so a chip timer must propagate clocks through them.
+They assume no driver on any pin: the chip's own cells drive them. The
+models of release 1.0 (run S9) were written before that, with the SDC's
+``sg13g2_buf_4`` driving every input, and so count that cell into the clock
+tree delay and every clock-to-output arc (57 ps at slow on the flow's
+example design, run V1 of run record R14; not measured on this block). Take
+the models of a later build, or take that driver's delay at each corner
+off those arcs.

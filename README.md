@@ -13,8 +13,10 @@ in IHP SG13G2 at 140 MHz, with twelve single-port SRAMs.
 
 ## Status
 
-**Release 1.0 is the commit tagged `v1.0`, and its design is signed
-off.** In a clean checkout, `make` rebuilt the design from synthesis in a
+**Release 1.0 is commit 371c643, tagged `v1.0`, and its design is signed
+off.** The commits after it change the way the timing models are written
+and the records (run record R14); they have not been through `make
+signoff`. In a clean checkout, `make` rebuilt the design from synthesis in a
 build folder begun empty, in parts, at commits from de14495 on whose stage
 inputs are those of a9f25ca (run records R12 and R13); then `make signoff
 SIGNOFF_ARGS=--record` at a9f25ca (run S9) found every stage current and
@@ -72,7 +74,7 @@ made byte for byte. Run record R13 gives the report lines.
 | gate-level runs | BIST and workload on the final netlist | 20 of 20 (ten tests on the synthesised and on the final netlist, each from four initial states), with the kit's SRAM models | S9 |
 | density | the kit's density rules | global 24.6% (GatPoly) to 44.9% (Metal4), each within the kit's limits; lowest 800 um window 27.65% on Metal2 against 25%, highest 46.83% on Metal4 against 75% (`make density-report`, the kit's deck) | S9 |
 | decap | the bypass rule of Dally and Poulton, section 5.3.5 | 4,830 pF placed against 2,554 pF needed (1.89 times), peak current 85.9 mA | S9 |
-| hand-off views | GDS, LEF, Liberty at three corners, netlists, SPEF, SDC per mode | built and read back; check-views passes | S9 |
+| hand-off views | GDS, LEF, Liberty at three corners, netlists, SPEF, SDC per mode | built and read back; check-views passes. The Liberty models count the SDC's assumed input driver into the clock arcs (57 ps at slow on the flow's example design, V1); the fix after the release has not run on the block (run record R14) | S9, V1 |
 | record | the main figures within 2% of `runs/signoff.csv` | S9's figures recorded; 17 of 17 within 2% at the release | S9, S10 |
 
 ## Closed and open
@@ -81,16 +83,17 @@ Closed, on the release's final database: timing in func and shift at every
 corner, hold, clocks and the strip lead, slew, capacitance and fanout,
 antenna, routing, DRC with the kit's extra and density rules, LVS, IR drop
 at both workloads, decap, spares, scan, reset, the gate-level runs,
-coverage, mutants, the register match, the hand-off views, the
-floorplan's goals (die area and core aspect), the record, and closure's
+coverage, mutants, the register match, the hand-off views (but for the
+timing models' assumed driver, below), the floorplan's goals (die area and core aspect), the record, and closure's
 condition: `make signoff` of one commit from a clean checkout ending
 SIGNOFF PASS with every project check passing (S9), then the release bars
 (S10).
 
 Open: the weaknesses listed under Open items below (setup margin +0.022
 ns, the ECO's round structure, two-user resolution, the size against the
-requirement's estimate, the mutants that no test kills, and what
-sign-off's own notes say it left out or estimated).
+requirement's estimate, the mutants that no test kills, what
+sign-off's own notes say it left out or estimated, and the release's
+timing models, which carry an assumed driver on the clock ports).
 
 ## Run history
 
@@ -117,6 +120,8 @@ own final database, E21's made again (run record R13): S7 is `make signoff`
 with `--record` at a6761b1 (sign-off passed, the density step failed on a
 path fault of its script), S8 the release bars at 1e76684, S9 `make
 signoff` with `--record` at a9f25ca, and S10 the release bars at a9f25ca.
+V1 compares the timing model writers of release 1.0 and dc2d8dd on the
+flow's example design (run record R14).
 
 ## RTL freeze
 
@@ -166,6 +171,7 @@ runs the model tests.
 | `make check-layout`, `make check-scan`, `make check-reset` | the project's own checks (each with a `-bad` target) |
 | `make density-report` | global and per-window density of each layer on the streamed GDS, from the kit's density deck, against the kit's limits (with a `-bad` target) |
 | `make signoff` | the full sign-off run, the BIST run's power and IR, the project's checks, the density figures, the spare-cell map, the views with their read-back checks and the layout picture |
+| `make views`, `make check-views` | the hand-off views from the final database and their read-back (bad inputs: `check-views-bad`, `views-model-bad`) |
 | `make release` | the release bars on the same database, once `make signoff SIGNOFF_ARGS=--record` has written the record and it is committed (signoff refuses both in one run) |
 
 `build/` may be a link to a folder outside the checkout. Stages are redone
@@ -300,6 +306,17 @@ when the content of their inputs changes.
 - Weaknesses found along the way: the job queue drops a job when 48 are
   queued; the configuration is copied at an occasion's start over two
   cycles.
+- The timing models of release 1.0 were written with the functional
+  SDC's `set_driving_cell` (sg13g2_buf_4 on every input, the clock ports
+  too), which `write_timing_model` counts into the clock tree delay and
+  every clock-to-output arc: on the flow's example design at slow, 57 ps
+  (run V1, run record R14). A chip that drives the pins with its own cells
+  would count a driver twice and read hold after the block's outputs
+  better than it is. From dc2d8dd the models are written without the
+  driving cells, and the writer fails if one is left (`make
+  views-model-bad`); that has run on the example design only, and the
+  block's models are made again by the next full build (about nine and a
+  half hours).
 - One level only, so flat timing across a hierarchy does not apply.
 
 ## Sign-off tool
