@@ -197,6 +197,15 @@ sign-off's clock arrival in S9.
      - 0.154 to 0.164 ns
      - S9
 
+These insertion delays are timed, as sign-off times them, with the
+``sg13g2_buf_4`` of the SDC driving each clock pin. ``clk``'s pin carries
+0.25 pF, most of it 1.1 mm of wire from the pin to the register tree's
+root buffer near the core's middle, so that driver accounts for about
+0.40 ns of ``clk``'s insertion at slow and 0.12 ns at fast; ``ring_clk``'s
+pin carries 0.06 pF, and its driver 0.14 and 0.04 ns (clock tree stage,
+run V2 of run record R14). With its own driver the chip takes those off and
+adds its driver's delay into that load.
+
 The twelve SRAM strips take ``clk`` from a small tree of their own that runs
 ahead of the register tree, so that their input hold is met. In C5 the
 strips' clock pins are 0.804 to 0.890 ns ahead of the register mean at slow
@@ -463,7 +472,8 @@ own clock insertion, so a chip timer must propagate clocks through them.
 They assume no driver on any pin: the chip's own cells drive them. The
 models of release 1.0 (run S9) were written before that, with the SDC's
 ``sg13g2_buf_4`` driving every input, and so count that cell into the clock
-tree delay and every clock-to-output arc (57 ps at slow on the flow's
-example design, run V1 of run record R14; not measured on this block). Take
-the models of a later build, or take that driver's delay at each corner
-off those arcs.
+tree delay and every clock-to-output arc: at the clock tree stage, 0.40 ns
+on ``clk`` at slow and 0.12 ns at fast, 0.14 and 0.04 ns on ``ring_clk``
+(run V2 of run record R14; not measured on the final database). Take the
+models of a later build, or take that driver's delay at each corner off
+those arcs and shift the input constraints to match.

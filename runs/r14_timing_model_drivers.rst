@@ -19,7 +19,8 @@ left stops the run with a FAIL line. The view SDCs keep their driving cells,
 as the mode's context.
 
 The release's final database is not on hand, so the change has not run on
-the block. Its models are made again by the next ``make signoff`` from a
+the block's final database; run V2 below measures its effect on the block at
+the clock tree stage. Its models are made again by the next ``make signoff`` from a
 clean checkout (about nine and a half hours from synthesis, run record R12).
 
 Run V1
@@ -63,12 +64,62 @@ committed: they stand outside the project's own flow.
   a driving cell: set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} ...
   [get_ports {clk}]``, and the target passed.
 
+Run V2: the block at its clock tree stage
+-----------------------------------------
+
+V2 measures the same on the block. The database is the clock tree stage's,
+made by ``make cts`` in a fresh clone of release 1.0 after its CI run had
+built it up to global placement; its tree report reads setup +0.002 ns and
+hold +0.075 ns at slow, +2.029 ns and +0.025 ns at fast, as C5's does.
+``scripts/model_driver_delta.tcl`` (e028fcb) writes the model at slow and at
+fast on the flow's fitted wire RC (``estimate_parasitics -placement``), once
+with the functional SDC as the flow reads it and once with that SDC written
+back less its 74 ``set_driving_cell`` commands. Change without the drivers,
+ns, over every value of each table:
+
+============================  ===================  ===================
+arcs                          slow                 fast
+============================  ===================  ===================
+clk insertion (rise)          -0.401 to -0.427     -0.119 to -0.127
+clk insertion (fall)          -0.342 to -0.364     -0.097 to -0.104
+clk to output                 -0.401               -0.119
+clk setup at the inputs       +0.374 to +0.382     +0.111 to +0.114
+clk hold at the inputs        -0.382 to -0.374     -0.114 to -0.111
+ring_clk insertion            -0.117 to -0.139     -0.036 to -0.044
+ring_clk to output            -0.139               -0.044
+ring_clk setup and hold       +/-0.045 to 0.119    +/-0.017 to 0.038
+============================  ===================  ===================
+
+The driver counts for so much on ``clk`` because the pin carries 0.25 pF:
+0.22 pF of wire runs 1.1 mm from the pin on the north edge, at (1310,
+1772) um, to the register tree's root buffer near the core's middle, at
+(1328, 671) um, with the strips' root buffer beside the pin as the other
+load (``report_net`` on the same database). ``ring_clk`` carries 0.06 pF.
+Without the drivers the model's ``clk`` insertion at slow is 2.938 to 4.018
+ns (rise; the low end is the strips' tree), against 3.366 to 4.419 ns with
+them; at fast, 1.193 to 1.787 ns against 1.320 to 1.906 ns. The register
+insertion delays of the integration notes, from the clock tree check and
+sign-off, are timed with the same assumed driver and so hold it too.
+
+These are clock tree stage figures on estimated parasitics; the routed
+figures wait for the next full build. The script's guards were seen to
+fail on the same database: at corner ``typ``, for which
+``flow/layer_rc.tcl`` fits no RC (``FAIL: flow/layer_rc.tcl gives no RC for
+corner typ``), and given as its written SDC one that already lacks the
+driving cells (``FAIL: ... sets no driving cell to leave out``), each with
+exit status 1.
+
 What this leaves open
 ---------------------
 
-- Release 1.0's models carry the assumed driver; a chip that takes them
-  should take the models of a later build, or subtract the driver's delay
-  at each corner from the clock tree and clock-to-output arcs.
+- Release 1.0's models carry the assumed driver, on this block about
+  0.40 ns of ``clk``'s insertion and clock-to-output at slow and 0.12 ns at
+  fast (V2); a chip that takes them should take the models of a later
+  build, or subtract the driver's delay at each corner from the clock tree
+  and clock-to-output arcs and shift the input constraints to match.
+- ``clk`` reaches the register tree's root through 1.1 mm of unbuffered
+  wire (0.25 pF at the pin). The chip's driver sees that load; a root
+  buffer beside the pin would take it off, at the cost of a new tree.
 - The models of dc2d8dd have been made on the example design only; their
   read-back (``make check-views``) on the block waits for the next full
   build.

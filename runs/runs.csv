@@ -62,3 +62,4 @@ s8,2026-12-26,1e76684,signoff_release,0.022,0.00,0.047,0,0,1618378
 s9,2026-12-26,a9f25ca,signoff,0.022,0.00,0.047,0,0,1618378
 s10,2026-12-27,a9f25ca,signoff_release,0.022,0.00,0.047,0,0,1618378
 v1,2026-12-27,dc2d8dd,views_model_example,,,,,,
+v2,2026-12-27,e028fcb,views_model_cts,0.002,0.00,0.075,,,

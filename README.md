@@ -74,7 +74,7 @@ made byte for byte. Run record R13 gives the report lines.
 | gate-level runs | BIST and workload on the final netlist | 20 of 20 (ten tests on the synthesised and on the final netlist, each from four initial states), with the kit's SRAM models | S9 |
 | density | the kit's density rules | global 24.6% (GatPoly) to 44.9% (Metal4), each within the kit's limits; lowest 800 um window 27.65% on Metal2 against 25%, highest 46.83% on Metal4 against 75% (`make density-report`, the kit's deck) | S9 |
 | decap | the bypass rule of Dally and Poulton, section 5.3.5 | 4,830 pF placed against 2,554 pF needed (1.89 times), peak current 85.9 mA | S9 |
-| hand-off views | GDS, LEF, Liberty at three corners, netlists, SPEF, SDC per mode | built and read back; check-views passes. The Liberty models count the SDC's assumed input driver into the clock arcs (57 ps at slow on the flow's example design, V1); the fix after the release has not run on the block (run record R14) | S9, V1 |
+| hand-off views | GDS, LEF, Liberty at three corners, netlists, SPEF, SDC per mode | built and read back; check-views passes. The Liberty models count the SDC's assumed input driver into the clock arcs: on this block at the clock tree stage, 0.40 ns of clk's insertion and clock-to-output at slow and 0.12 ns at fast (V2). The fix after the release has not run on the final database (run record R14) | S9, V2 |
 | record | the main figures within 2% of `runs/signoff.csv` | S9's figures recorded; 17 of 17 within 2% at the release | S9, S10 |
 
 ## Closed and open
@@ -121,7 +121,9 @@ with `--record` at a6761b1 (sign-off passed, the density step failed on a
 path fault of its script), S8 the release bars at 1e76684, S9 `make
 signoff` with `--record` at a9f25ca, and S10 the release bars at a9f25ca.
 V1 compares the timing model writers of release 1.0 and dc2d8dd on the
-flow's example design (run record R14).
+flow's example design, and V2 the block's models with and without the
+driving cells at its clock tree stage, made again in a clone of release
+1.0 (run record R14).
 
 ## RTL freeze
 
@@ -302,21 +304,33 @@ when the content of their inputs changes.
   `previous` loaded every cycle) is equivalent by reasoning, and survivor
   20 (`peak_stage` list merge) needs a preamble with seven local maxima,
   six of them within 47 hypotheses, which 600,000 random hop words in the
-  reference model never gave. None of the three is proved.
+  reference model never gave. The mutated multiplexer (bit 1 of `merged_k`
+  stuck at 1, read in the mutated netlist) moves list slot 5 to slot 6, so
+  the fault reaches a report only when C7 or C8 becomes user 2, that is,
+  when C2 to C6 all lie within 47 hypotheses of C1. The large hop's term
+  repeats every 42.7 hypotheses, so by reasoning the smooth metric has at most three
+  maxima in that window; the other three would have to come from the
+  twiddle table's rounding. None of the three is proved.
 - Weaknesses found along the way: the job queue drops a job when 48 are
   queued; the configuration is copied at an occasion's start over two
   cycles.
 - The timing models of release 1.0 were written with the functional
   SDC's `set_driving_cell` (sg13g2_buf_4 on every input, the clock ports
   too), which `write_timing_model` counts into the clock tree delay and
-  every clock-to-output arc: on the flow's example design at slow, 57 ps
-  (run V1, run record R14). A chip that drives the pins with its own cells
-  would count a driver twice and read hold after the block's outputs
-  better than it is. From dc2d8dd the models are written without the
-  driving cells, and the writer fails if one is left (`make
-  views-model-bad`); that has run on the example design only, and the
-  block's models are made again by the next full build (about nine and a
-  half hours).
+  every clock-to-output arc. On this block at the clock tree stage that is
+  0.40 ns of `clk`'s insertion and clock-to-output at slow and 0.12 ns at
+  fast, and 0.14 and 0.04 ns on `ring_clk` (run V2, run record R14). A chip
+  that drives the pins with its own cells would count a driver twice and
+  read hold after the block's outputs better than it is. From dc2d8dd the
+  models are written without the driving cells, and the writer fails if
+  one is left (`make views-model-bad`, seen failing in V1 on the flow's
+  example design). It has not run on the final database; the block's
+  models are made again by the next full build (about nine and a half
+  hours).
+- `clk` runs 1.1 mm from its pin on the north edge to the register tree's
+  root buffer near the core's middle without a buffer, so the pin carries
+  0.25 pF (V2). The chip's clock driver sees that load; a root buffer at
+  the pin would take it off, at the cost of a new tree and routing.
 - One level only, so flat timing across a hierarchy does not apply.
 
 ## Sign-off tool
