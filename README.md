@@ -14,16 +14,17 @@ in IHP SG13G2 at 140 MHz, with twelve single-port SRAMs.
 ## Status
 
 **Release 1.0 is commit 371c643, tagged `v1.0`, and its design is signed
-off.** The commits after it change the way the timing models are written
-and the records (run record R14); they have not been through `make
-signoff`. In a clean checkout, `make` rebuilt the design from synthesis in a
+off.** The commits after it change the way the timing models are written,
+add a script that measures it, and update the records (run record R14);
+they have not been through `make signoff`. In a clean checkout, `make` rebuilt the design from synthesis in a
 build folder begun empty, in parts, at commits from de14495 on whose stage
 inputs are those of a9f25ca (run records R12 and R13); then `make signoff
 SIGNOFF_ARGS=--record` at a9f25ca (run S9) found every stage current and
 ended SIGNOFF PASS, with every project check passing on the final
 database. The release bars, `make release` (run S10, at the same commit), then
 ended SIGNOFF PASS with nothing open and every recorded figure within 2% of
-S9's record. The commits after a9f25ca change records and documents only.
+S9's record. The commits from a9f25ca to the release change records and
+documents only.
 `signoff/pending` is empty. Run record R13 gives both runs, the tapeout
 checklist and the exit criteria.
 
