@@ -63,3 +63,6 @@ s9,2026-12-26,a9f25ca,signoff,0.022,0.00,0.047,0,0,1618378
 s10,2026-12-27,a9f25ca,signoff_release,0.022,0.00,0.047,0,0,1618378
 v1,2026-12-27,dc2d8dd,views_model_example,,,,,,
 v2,2026-12-27,e028fcb,views_model_cts,0.002,0.00,0.075,,,
+b2g,2026-12-27,06b6181,global_route,-0.425,-6.17,0.035,0,,
+b2d,2026-12-27,06b6181,detail_route,-0.993,-2.83,-0.155,,0,
+b2e1,2026-12-27,06b6181,eco_route,-0.249,-0.73,0.045,,0,

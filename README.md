@@ -124,7 +124,10 @@ signoff` with `--record` at a9f25ca, and S10 the release bars at a9f25ca.
 V1 compares the timing model writers of release 1.0 and dc2d8dd on the
 flow's example design, and V2 the block's models with and without the
 driving cells at its clock tree stage, made again in a clone of release
-1.0 (run record R14).
+1.0 (run record R14). B2 is the clean-checkout build that makes the
+final database again for those models, at 06b6181: global route, detailed
+route and ECO round 1 equal G2, D2 and E6 in their figures, and it was
+stopped as round 2 began (run record R15).
 
 ## RTL freeze
 
@@ -327,7 +330,7 @@ when the content of their inputs changes.
   one is left (`make views-model-bad`, seen failing in V1 on the flow's
   example design). It has not run on the final database; the block's
   models are made again by the next full build (about nine and a half
-  hours).
+  hours), which run B2 has taken through ECO round 1 (run record R15).
 - `clk` runs 1.1 mm from its pin on the north edge to the register tree's
   root buffer near the core's middle without a buffer, so the pin carries
   0.25 pF (V2). The chip's clock driver sees that load; a root buffer at
