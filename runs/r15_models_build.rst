@@ -32,8 +32,8 @@ OpenROAD, ten for the detailed router).
   ``runs/runs.csv``. The reports of the first build are not on this
   machine, so the stages are compared by these figures and not byte for
   byte.
-- Global route took about 20 minutes, detailed route with its diode and
-  hold rounds about 2 hours 40 minutes, and ECO round 1 about 1 hour 35
+- Global route took about 23 minutes, detailed route with its diode and
+  hold rounds about 2 hours 15 minutes, and ECO round 1 about 1 hour 35
   minutes.
 - ``make`` was stopped as ECO round 2 began, with round 1's database
   saved, so that the stop came between stages. Left: ECO rounds 2 to 8,
