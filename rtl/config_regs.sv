@@ -55,8 +55,7 @@ module config_regs (
 
   // PER-CELL REGISTERS
   // Each register of two bits or more sits behind its own clock gate, opened by
-  // a write to its address or by reset. The test enables are tied low because
-  // the header has no scan_en, and scan insertion must join them to scan_en.
+  // a write to its address or by reset.
   for (genvar c = 0; c < CELLS; c++) begin : g_cell
     logic [7:0] seed_low;
     logic       seed_high;

@@ -106,7 +106,6 @@ module group_combiner (
 
   // ENTRY STAGE
   // Reads are issued only in even cycles, so every write lands in an odd cycle and a single-port bank never sees both at once.
-  // The gates' scan enable is tied low because the unit has no scan port, and scan insertion must drive it.
   logic   phase;
   logic   entry_valid;
   stage_t entry;

@@ -14,6 +14,8 @@ module hop_scheduler (
   input  logic [CELLS-1:0][LEVELS-1:0][11:0]  cfg_eta,
   input  logic [CELLS-1:0][LEVELS-1:0][4:0]   cfg_shift,
   input  logic [CELLS-1:0][3:0]               pending,   // block not yet read by a queued or running search
+  input  logic        job_valid,     // a raised job reaches search control
+  input  search_job_t job,
   output logic        slot_valid,    // at most every second cycle
   output slot_pair_t  slot_pair,
   output logic [CELLS-1:0][LEVELS-1:0]        running,
@@ -54,11 +56,11 @@ module hop_scheduler (
   level_copy_t level_copy [CELLS][LEVELS];
   logic [3:0]  copy_blocks [CELLS][LEVELS];
   occasion_t   occasion_next;
+  level_copy_t lookup_copy;          // the owner's live configuration, taken with REPS and the seed
   logic [CELLS-1:0][LEVELS-1:0] state_write;
   logic [CELLS-1:0][LEVELS-1:0] copy_write;
 
   // Each set has its own gated clock, so the write data goes to every set without a hold multiplexer.
-  // The gates' scan enable is tied low because the unit has no scan port, and scan insertion must drive it.
   for (genvar c = 0; c < CELLS; c++) begin : cell_sets
     for (genvar l = 0; l < LEVELS; l++) begin : level_sets
       logic        state_clock;
@@ -89,9 +91,7 @@ module hop_scheduler (
       end
 
       always_ff @(posedge copy_clock) begin
-        copy.blocks <= cfg_blocks[c][l];
-        copy.eta <= cfg_eta[c][l];
-        copy.shift <= cfg_shift[c][l];
+        copy <= lookup_copy;
       end
 
       assign occasion[c][l] = state;
@@ -165,12 +165,16 @@ module hop_scheduler (
   logic [3:0]  masked_blocks [CELLS][LEVELS];
   logic [3:0]  masked_claims [CELLS][LEVELS];
   logic [2:0]  masked_reps [CELLS][LEVELS];
+  logic [11:0] masked_eta [CELLS][LEVELS];
+  logic [4:0]  masked_shift [CELLS][LEVELS];
   logic [8:0]  masked_seed [CELLS];
   occasion_t   cell_state [LEVELS];
   logic        cell_running [LEVELS];
   logic [3:0]  cell_blocks [LEVELS];
   logic [3:0]  cell_claims [LEVELS];
   logic [2:0]  cell_reps [LEVELS];
+  logic [11:0] cell_eta [LEVELS];
+  logic [4:0]  cell_shift [LEVELS];
   logic [6:0]  cell_spans [LEVELS];  // R - 1 of each level
   logic [8:0]  seed;
 
@@ -182,6 +186,8 @@ module hop_scheduler (
       assign masked_blocks[c][l] = copy_blocks[c][l] & {4{input_cells[c]}};
       assign masked_claims[c][l] = cfg_blocks[c][l] & {4{input_cells[c]}};
       assign masked_reps[c][l] = cfg_reps[c][l] & {3{input_cells[c]}};
+      assign masked_eta[c][l] = cfg_eta[c][l] & {12{input_cells[c]}};
+      assign masked_shift[c][l] = cfg_shift[c][l] & {5{input_cells[c]}};
     end
   end
 
@@ -196,12 +202,16 @@ module hop_scheduler (
       cell_blocks[l] = '0;
       cell_claims[l] = '0;
       cell_reps[l] = '0;
+      cell_eta[l] = '0;
+      cell_shift[l] = '0;
       for (int c = 0; c < CELLS; c++) begin
         cell_state[l] = cell_state[l] | masked_state[c][l];
         cell_running[l] = cell_running[l] | masked_running[c][l];
         cell_blocks[l] = cell_blocks[l] | masked_blocks[c][l];
         cell_claims[l] = cell_claims[l] | masked_claims[c][l];
         cell_reps[l] = cell_reps[l] | masked_reps[c][l];
+        cell_eta[l] = cell_eta[l] | masked_eta[c][l];
+        cell_shift[l] = cell_shift[l] | masked_shift[c][l];
       end
       cell_spans[l] = 7'((8'd1 << cell_reps[l]) - 8'd1);
     end
@@ -251,10 +261,12 @@ module hop_scheduler (
   occasion_t  owner_state;
   logic [3:0] owner_blocks;
   logic [6:0] owner_span;
+  level_copy_t owner_config;
 
   assign owner_state = cell_state[owner];
   assign owner_blocks = cell_blocks[owner];
   assign owner_span = cell_spans[owner];
+  assign owner_config = '{blocks: cell_claims[owner], eta: cell_eta[owner], shift: cell_shift[owner]};
 
   // LOOKUP STAGE
   logic [3:0]  lookup_cell;
@@ -296,6 +308,7 @@ module hop_scheduler (
     lookup_state <= owner_state;
     lookup_blocks <= owner_blocks;
     lookup_span <= owner_span;
+    lookup_copy <= owner_config;
     lookup_seed <= (seed == 9'd0) ? 9'h1FF : seed;
   end
 
@@ -338,8 +351,9 @@ module hop_scheduler (
   assign final_group = lookup_state.group == 2'd3 && lookup_state.remaining == 7'd0;
   assign last = lookup_symbol == 3'd5 && final_group && lookup_index == 4'd11 && lookup_block == highest_block;
 
-  // A pair goes on only where the blocks of its occasion, after this update, contain its block.
-  assign covered = start ? lookup_claims : lookup_active && !finish;
+  // A pair goes on where the blocks of its occasion contain its block, and always when it
+  // starts the occasion, even a restart whose new blocks leave its own block out.
+  assign covered = start ? lookup_claims || lookup_active : lookup_active && !finish;
 
   // A group end waits while its block is still to be read by a search, so its update cannot overwrite the words.
   logic [3:0] masked_held [CELLS];
@@ -533,18 +547,30 @@ module hop_scheduler (
 
   // RAISED JOBS
   // Pending rises only once the job has passed the combiner and the pair-product engine.
-  // The blocks of a raised job are held here until their pending bits are seen, to close that gap.
+  // Each raised job is counted here on its blocks until it reaches search control, to close that gap.
+  logic [2:0] raised_count [CELLS][4];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      raised <= '0;
-    end else begin
       for (int c = 0; c < CELLS; c++) begin
-        if (update_valid && update_last && update_cells[c]) begin
-          raised[c] <= (raised[c] & ~pending[c]) | update_blocks;
-        end else begin
-          raised[c] <= raised[c] & ~pending[c];
+        for (int b = 0; b < 4; b++) begin
+          raised_count[c][b] <= '0;
         end
       end
+    end else begin
+      for (int c = 0; c < CELLS; c++) begin
+        for (int b = 0; b < 4; b++) begin
+          raised_count[c][b] <= raised_count[c][b]
+            + 3'(update_valid && update_last && update_cells[c] && update_blocks[b])
+            - 3'(job_valid && job.cell_id == 4'(c) && job.blocks[b]);
+        end
+      end
+    end
+  end
+
+  for (genvar c = 0; c < CELLS; c++) begin : raised_cells
+    for (genvar b = 0; b < 4; b++) begin : raised_blocks
+      assign raised[c][b] = raised_count[c][b] != 3'd0;
     end
   end
 

@@ -56,8 +56,6 @@ module mbist (
   logic [MACROS-1:0] mismatch;
 
   // CLOCK GATE
-  // The test enable is tied low because the header has no scan_en, and scan
-  // insertion must join it to scan_en.
   clock_gate u_test_gate (
     .clk     (clk),
     .enable  (start | (state != IDLE)),

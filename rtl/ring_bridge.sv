@@ -95,8 +95,6 @@ module ring_bridge (                 // clk domain, core half of the handshake
   end
 
   // REQUEST CAPTURE
-  // The header has no scan_en, so both gates get a low test enable here, and
-  // scan insertion must join their SCE pins to the scan_en port.
   clock_gate u_request_gate (
     .clk     (clk),
     .enable  (start),

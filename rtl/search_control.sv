@@ -33,7 +33,9 @@ module search_control (
   input  logic [4:0]  report_free         // free report queue entries
 );
 
-  localparam int JOB_DEPTH = CELLS * LEVELS;
+  // One entry for each cell and block: the group-end hold lets one job at most
+  // wait on each cell and highest block, so a push never finds the queue full.
+  localparam int JOB_DEPTH = CELLS * 4;
   localparam int LANE_LATENCY = 5;
   localparam logic [7:0] LAST_BASE = 8'(LANES * (HYP_CYCLES - 1));
 
@@ -41,13 +43,13 @@ module search_control (
   search_job_t queue [JOB_DEPTH];
   logic [5:0]  queue_write;
   logic [5:0]  queue_read;
-  logic [5:0]  queue_count;
+  logic [6:0]  queue_count;
   logic        queue_push;
   logic        queue_pop;
   logic        fetch_job_valid;
 
-  assign queue_push = job_valid & (queue_count != 6'(JOB_DEPTH));
-  assign queue_pop = ~fetch_job_valid & (queue_count != 6'd0);
+  assign queue_push = job_valid & (queue_count != 7'(JOB_DEPTH));
+  assign queue_pop = ~fetch_job_valid & (queue_count != 7'd0);
 
   always_ff @(posedge clk) begin
     if (queue_push) begin
@@ -68,7 +70,7 @@ module search_control (
       if (queue_pop) begin
         queue_read <= (queue_read == 6'(JOB_DEPTH - 1)) ? 6'd0 : queue_read + 6'd1;
       end
-      queue_count <= queue_count + 6'(queue_push) - 6'(queue_pop);
+      queue_count <= queue_count + 7'(queue_push) - 7'(queue_pop);
     end
   end
 
@@ -190,23 +192,33 @@ module search_control (
   end
 
   // PENDING BLOCKS
-  // A new job sets its blocks before a returning fetch can clear them, which keeps a
-  // block held in the rare case that both fall in one cycle.
+  // A count for each cell and block of the jobs that name it and have not yet read
+  // its last preamble, since levels of one cell can share a block. At most one job
+  // waits on each highest block, so four is the largest count.
+  logic [2:0] pending_count [CELLS][4];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pending <= '0;
+      for (int cell_index = 0; cell_index < CELLS; cell_index++) begin
+        for (int block_index = 0; block_index < 4; block_index++) begin
+          pending_count[cell_index][block_index] <= '0;
+        end
+      end
     end
     else begin
       for (int cell_index = 0; cell_index < CELLS; cell_index++) begin
         for (int block_index = 0; block_index < 4; block_index++) begin
-          if (job_valid & (job.cell_id == 4'(cell_index)) & job.blocks[block_index]) begin
-            pending[cell_index][block_index] <= 1'b1;
-          end
-          else if (fetch_valid & next_block_last & (next_cell == 4'(cell_index)) & (next_block == 2'(block_index))) begin
-            pending[cell_index][block_index] <= 1'b0;
-          end
+          pending_count[cell_index][block_index] <= pending_count[cell_index][block_index]
+            + 3'(job_valid & (job.cell_id == 4'(cell_index)) & job.blocks[block_index])
+            - 3'(fetch_valid & next_block_last & (next_cell == 4'(cell_index)) & (next_block == 2'(block_index)));
         end
       end
+    end
+  end
+
+  for (genvar c = 0; c < CELLS; c++) begin : pending_cells
+    for (genvar b = 0; b < 4; b++) begin : pending_blocks
+      assign pending[c][b] = pending_count[c][b] != 3'd0;
     end
   end
 
@@ -305,6 +317,6 @@ module search_control (
   assign metric_last = delay_last[LANE_LATENCY];
 
   // BUSY
-  assign busy = (queue_count != 6'd0) | fetch_job_valid | request_valid | fetch_pending | next_valid | (in_flight != 3'd0);
+  assign busy = (queue_count != 7'd0) | fetch_job_valid | request_valid | fetch_pending | next_valid | (in_flight != 3'd0);
 
 endmodule

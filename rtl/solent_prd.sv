@@ -179,6 +179,8 @@ module solent_prd (
     .cfg_eta    (cfg_eta),
     .cfg_shift  (cfg_shift),
     .pending    (pending),
+    .job_valid  (job_valid),
+    .job        (job),
     .slot_valid (slot_valid),
     .slot_pair  (slot_pair),
     .running    (running),

@@ -53,7 +53,6 @@ module stream_ingress (
   logic  head_clock;
   logic  spare_clock;
 
-  // The gates' scan enable is tied low because the unit has no scan port, and scan insertion must drive it.
   // The ready flop is cleared by reset and then follows the spare entry, so no beat is taken in reset.
   assign s_axis_tready = ready_state && !hold;
   assign accept = s_axis_tvalid && s_axis_tready;
