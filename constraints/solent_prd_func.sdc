@@ -68,10 +68,11 @@ set_max_delay 7.14 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # RING TO CORE
-# req reaches the core through u_req_sync. write, addr and wdata are held from
-# before req rises until the acknowledge is seen, so the core samples them
-# stable. Each gets one core period, which keeps them ahead of the synchronized
-# req, and no hold check.
+# req reaches the core through u_req_sync. write and addr are loaded before req
+# rises and wdata on the ring_clk edge that raises it, and all three hold until
+# the acknowledge is seen. The core takes them at least two clk periods after
+# u_req_sync first samples req, so one core period each keeps them settled by
+# then, and they need no hold check.
 set ring_request [get_cells {u_ring_node.req* u_ring_node.write* u_ring_node.addr* u_ring_node.wdata*}]
 set_max_delay 7.14 -ignore_clock_latency -from $ring_request -to [get_clocks clk]
 set_false_path -hold -from $ring_request -to [get_clocks clk]

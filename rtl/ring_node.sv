@@ -146,8 +146,8 @@ module ring_node (                   // ring_clk domain
   end
 
   // HELD REQUEST
-  // These registers change only while req is low, so the core half samples
-  // them stable once it sees req high.
+  // write and addr are loaded before req rises and wdata on the edge that raises
+  // it. The core half takes them two clk periods after it first samples req.
   always_ff @(posedge ring_clk) begin
     if (take_now && !req) begin
       if (byte_index == 3'd0) begin

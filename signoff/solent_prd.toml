@@ -66,7 +66,7 @@ reason = "core acknowledge into the ring node through u_ring_node.u_ack_sync"
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.write", "u_ring_node.addr", "u_ring_node.wdata"]
-reason = "request payload held from before req rises until the acknowledge is seen"
+reason = "write and addr loaded before req rises and wdata with it, all held until the acknowledge; the core takes them two clk periods after u_req_sync first samples req, and set_max_delay bounds each to one period"
 
 [[crossing]]
 scheme = "qualified"
