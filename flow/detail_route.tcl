@@ -83,7 +83,7 @@ global_connect
 
 # DETAILED ROUTE
 # The router scales with threads, and its result does not depend on their number.
-set_thread_count 10
+set_thread_count 12
 # The layers are those that global routing set (Metal2 to Metal5 for wires,
 # with pin access on Metal1); this router takes no layer options.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \

@@ -80,7 +80,7 @@ if {$pass ne "antenna"} {
   # so their count is printed.
   puts "ECO: $kept nets keep their wires, $open to route, $congested congested guides"
 
-  set_thread_count 10
+  set_thread_count 12
   set route_args [list -output_drc $reports/eco_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
   # Violations against kept wires do not clear with more iterations (E3's
   # first pass: 358 after six, 282 after fifteen, which took 57 of its 77
@@ -155,7 +155,7 @@ if {$pass ne "antenna"} {
 set diode_rounds $::env(ECO_DIODE_ROUNDS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_thread_count 10
+set_thread_count 12
 for {set round 1} {$round <= $diode_rounds && [check_antennas] > 0} {incr round} {
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
