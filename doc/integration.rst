@@ -131,6 +131,8 @@ Clocks
      - asynchronous to clk, crossed inside the block by a request and
        acknowledge handshake
 
+``ring_clk`` may stop between frames.
+
 Both clocks have their trees inside the block. The insertion delay from the
 clock pin to the registers is given below from the tree stage's report of run
 C5 (placement parasitics, spare cells in), and on the routed parasitics of

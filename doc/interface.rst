@@ -43,6 +43,7 @@ Register ring
 - Ring outputs are 0 while ``ring_rst_n`` is low and for the two cycles of
   its synchronizer. A frame in flight at a ring reset is lost, and its access
   is made once or not at all.
+- ``ring_clk`` may stop between frames.
 
 Contention
 ----------
@@ -63,15 +64,16 @@ Contention
        address. The result equals sequential updates in stream order.
    * - A group end would overwrite a word that a queued or running search has
        not read
-     - The pair is held and ``s_axis_tready`` stays low until the search has
-       read the last preamble of that cell's block. The search then reads
-       the old occasion's words and the update follows.
+     - The pair is held and ``s_axis_tready`` stays low until every queued or
+       running search that names that cell's block has read its last
+       preamble. The searches then read the old occasion's words and the
+       update follows.
    * - A search fetch and a group-end update on one bank in one cycle
      - The update goes first. The fetch waits a cycle. Results are the same.
    * - BIST start while an occasion runs, a search is queued or running, or a
        pair is in the pipeline
      - BIST does not start. BIST_CTRL bit 3 (refused) is set, and the stream
-       and search go on untouched. Bit 3 clears at the next accepted start.
+       and search go on untouched.
    * - Beats offered while BIST runs
      - Not taken. ``s_axis_tready`` is low from one cycle before the first
        A_BIST_EN rises to one cycle after the last falls. Memory contents are
@@ -90,6 +92,9 @@ Contention
    * - Register write during an occasion or a queued search
      - The new value applies from the next occasion of that level. The
        running occasion and its search keep their copied values.
+   * - Register write that meets the pair that starts an occasion
+     - The occasion runs with the register's whole old value or its whole
+       new one, never with part of each.
    * - Two levels name the same block
      - The lower level owns it.
    * - Reads of CELL_STATE or STATUS while they change

@@ -147,7 +147,8 @@ register resets to 0. Reserved bits and addresses read 0 and ignore writes.
    * - 0x0F
      - BIST_CTRL
      - write [0] = 1 starts BIST. Read: [0] running, [1] done, [2] fail,
-       [3] refused
+       [3] refused. Done, fail, refused and the fail flags clear when a
+       start is accepted.
    * - 0x1F
      - STATUS
      - [0] range error, [1] order error; writing 1 to a bit clears it
@@ -165,10 +166,10 @@ A level with BLOCKS = 0 is disabled. Where two levels of a cell name the same
 block, the lower level owns it.
 
 Configuration takes effect at the next occasion. Each level copies its BLOCKS,
-REPS, ETA and SHIFT, and the cell's seed, at the pair that starts its occasion,
-and uses the copies until the occasion ends. The search job carries the copied
-BLOCKS and ETA. A write during an occasion or a queued search therefore never
-changes that occasion's results.
+REPS, ETA and SHIFT, and the cell's seed, together at the pair that starts its
+occasion, and uses the copies until the occasion ends. The search job carries
+the copied BLOCKS and ETA. A write during an occasion or a queued search
+therefore never changes that occasion's results.
 
 Occasions and group counting
 ----------------------------
@@ -201,6 +202,9 @@ For the owner's set, each pair is handled as follows.
     this pair is dropped;
   - any other symbol changes nothing.
 
+- A pair goes on to the group combiner only if the set's copied BLOCKS name
+  its block, or if the pair starts the set's occasion, even when the new copy
+  leaves its block out. Any other pair is dropped.
 - The last symbol seen is updated with every pair of the set, dropped or not.
 
 The pair that raises the search job (below) also ends the occasion. The set
@@ -318,19 +322,20 @@ Search jobs
 -----------
 
 A search job is raised after the accumulator update of the pair that carries
-the level's highest tone (12 x highest owned block + 11) at symbol 5 of group 3
-of the last repetition. It holds cell, level, the copied BLOCKS and ETA. Jobs
+the level's highest tone (12 x highest copied block + 11) at symbol 5 of group
+3 of the last repetition. It holds cell, level, the copied BLOCKS and ETA. Jobs
 are searched one at a time in the order raised. The queue holds one job for
-every cell and level, 48 in all.
+each cell and block, 64 in all, because the group-end hold below keeps at most
+one job waiting on each cell and highest block.
 
-A job searches the preambles of its owned blocks in ascending p. For each it
-reads the hop word and the power word, evaluates the metric at every k and
-runs the peak rule.
+A job searches every block of its copied BLOCKS in ascending p, including a
+block that a lower level owns. For each preamble it reads the hop word and the
+power word, evaluates the metric at every k and runs the peak rule.
 
-While a job is queued or running, a pair at symbol 5 of a running occasion
-whose cell and block belong to a job that has not yet read that block's last
-preamble is held, and ``s_axis_tready`` stays low until the read has passed.
-Results therefore stay right for any input timing.
+A pair at symbol 5 of a running occasion is held while a queued or running job
+of its cell names its block and has not yet read that block's last preamble.
+``s_axis_tready`` stays low until every such job has read the block. Results
+therefore stay right for any input timing.
 
 Metric
 ------
@@ -368,7 +373,7 @@ between two hypotheses is d = min(|k1 - k2|, 256 - |k1 - k2|).
 
 A clean user gives M / P = 0.75 x 2047 at its k0. The large hop's side lobes
 lie 41 to 43 hypotheses from the peak at 0.68 of its height, which sets the
-48-hypothesis separation. Users closer than 48 are reported once.
+48-hypothesis separation.
 
 What the metric resolves
 ------------------------
@@ -387,25 +392,41 @@ adds its own S and L terms. Two users also add cross terms, which are as
 large as their own terms in one repetition and shrink only as the hops move
 the tones from one repetition to the next.
 
-The following holds for every first hypothesis k1. It follows from the form
-of M and was computed with the reference model's metric and peak rule,
-without noise and without cross terms. Powers are those of the users at the
-antennas, and a lone user gives 2 M / P = 3,070 at its own k.
+We ran the reference model on the cases below for every first hypothesis
+k1, with the second user on either side, without noise and with each user on
+its own antenna, so that there are no cross terms. Samples have an amplitude
+of 300, with REPS 0 and SHIFT 9, unless other rounding is named. Other
+amplitudes and shifts move the figures by a few units. Powers are those of
+the users at the antennas, and a lone user gives 2 M / P = 3,070 at its own
+k.
 
 - A lone user is reported at its own k0. Its side lobes at 42 and 43
   hypotheses reach 0.68 of the peak and are never a second user, because of
   the 48-hypothesis separation. A further maximum lies 83 hypotheses away at
-  up to 1.4% of the peak, so with ETA below 45 a lone user is reported a
-  second time there. ETA must be at least 45 to avoid this.
-- Two users closer than 48 hypotheses are reported once, by the peak rule.
+  about 1.4% of the peak. The rounding of the samples moves its 2 M / P,
+  which reaches 45 at a sample amplitude of 2,000, 49 at 300 and 61 at 100.
+  With a lower ETA a lone user is reported a second time there, so ETA must
+  be above that figure, at least 50 for samples of 300 or more.
+- Two users closer than 48 hypotheses are found once, by a report near the
+  stronger, or midway between users of equal power less than 22 apart. From
+  about 26 apart a second report follows at neither user, 74 to 84 hypotheses
+  from the first and beyond the weaker user. At 36 to 47 apart it is present
+  for every k1 and every power ratio from 1 to 0.05, 82 to 84 hypotheses from
+  the first, with 2 M / P up to about 1,070 at equal power, 680 at 0.45, 390
+  at 0.2 and 150 at 0.05 of the first's power.
 - Two users are both reported at their own hypotheses (within one) only in
-  two cases. Either they are 82 to 85 apart and the second has at most 0.45
-  of the first's power (at least 0.2 at 85). The second then gives
-  2 M / P of about 980 at 0.45, 550 at 0.2 and 190 at 0.05 of the first's
-  power, so ETA must lie below that. Or they are exactly 128 apart with
-  equal power. Their small-hop terms then cancel, and the six crests of the
-  large-hop term differ only by rounding, so any noise decides which two are
-  reported.
+  two cases. Either they are 82 to 85 apart, and sometimes 81, and the
+  second has less than half of the first's power (at least about 0.15 at
+  85). The second then gives 2 M / P of about 980 at 0.45, 550 at 0.2 and
+  190 at 0.05 of the first's power, so ETA must lie below that. Or they have
+  equal power and are 126 to 128 apart. Their small-hop terms then cancel, or
+  nearly, and two of the six crests of the large-hop term lie within one
+  hypothesis of the users. At 128 the crests differ only by rounding, so any
+  noise decides which two are reported. At 126 and 127 the crests between
+  the users are a little higher, and both users were reported only where the
+  rounding is coarse (rnd(E_a) of one group at about 20 or less at 126, 6 or
+  less at 127), for up to a third of the first hypotheses. At 125 they never
+  were.
 - At every other separation from 48 to 128 the second user is not reported
   at its own k. The stronger user is reported, often displaced towards the
   weaker one, and a second report, if any, lies on a crest of the large-hop
@@ -419,10 +440,15 @@ antennas, and a lone user gives 2 M / P = 3,070 at its own k.
   users at 6 dB were never both found at separations of 48 to 128.
 
 The block therefore reports the presence and timing of one user per
-preamble. A second report stands for a second user only in the narrow cases
-above, and the MAC should treat it as a hint. Separating two users in
-general needs a joint two-user estimate or further tone spacings, which the
-plan does not have.
+preamble. Apart from the equal users 126 to 128 apart, every second report
+in the model lies 74 to 85 hypotheses from the first. It can stand for a
+second user at its own k, or for one that is not reported, such as a user 26
+to 47 hypotheses from the first and between the two reports. Their 2 M / P
+overlap (up to about 1,070 for a pair 36 to 47 apart, about 980 for a true
+second user 82 to 85 away at 0.45 of the power), so no ETA tells them apart.
+The MAC should treat a second report as a hint that a second user is
+present, not as its timing. Separating two users in general needs a joint
+two-user estimate or further tone spacings, which the plan does not have.
 
 Report word
 -----------
@@ -570,7 +596,10 @@ Memory BIST
 
 Writing 1 to BIST_CTRL bit 0 starts the built-in self-test, unless an
 occasion is running, a job is queued or running, or a pair is in the pipeline:
-then the write sets ``refused`` and nothing starts. BIST runs March C-
+then the write sets ``refused`` and nothing starts. A write of 1 while BIST
+runs is ignored. A job stops running once its last preamble has been
+searched. Its words may still wait in the report queue, and BIST leaves them
+there. BIST runs March C-
 ({w0} up{r0,w1} up{r1,w0} down{r0,w1} down{r1,w0} {r0}) with all-zero and
 all-one words, through each macro's BIST port, in three passes of four
 macros (pass q: group-sum banks of antenna 0 and 1 for range q, hop bank q,
