@@ -266,9 +266,25 @@ straps over the strips.
 
 The requirement allows a static drop of 2% per rail at 1.25 times the peak
 workload's power, and in a chip of two levels the two drops add. The block's
-locked sign-off limit is 1.6% at the workload's own power, which is the whole
-2% at 1.25 times and leaves the chip nothing. The block's measured drop, with
-ideal supply at the taps, is smaller:
+locked sign-off limit is 1.6% at the peak workload's own power, which is the
+whole 2% at 1.25 times and leaves the chip nothing.
+
+We take the power of each run over a window that the testbench marks with
+its own figures, and not over the whole run, which also holds configuration,
+resets and streaming without a search:
+
+- The search workload (``+test=workload``) is measured from the clk edge
+  that takes the last beat of the measured occasion to the edge that takes
+  the last search-end word of its search, while the next occasion is
+  offered (``search_start_ns`` to ``search_end_ns``).
+- BIST (``+test=bist``) is measured over the first BIST of the run, from
+  the clk edge at which ``s_axis_tready`` falls to the edge at which it
+  rises again, which is the three passes with one cycle either side
+  (``bist_start_ns`` to ``bist_end_ns``).
+
+The larger of the two powers sets the peak supply current, the drop at 1.25
+times and the decap rule (``make check-decap``). The block's drop, with ideal
+supply at the taps:
 
 .. list-table:: Static drop of the block
    :header-rows: 1
@@ -277,23 +293,23 @@ ideal supply at the taps, is smaller:
      - power
      - drop
      - run
-   * - search workload
-     - 101.7 mW
-     - 1.14% (13.7 mV)
-     - S9
-   * - BIST
-     - 103.0 mW
-     - 1.16% (13.9 mV)
-     - S9 (the BIST configuration)
-   * - BIST, the larger, at 1.25 times and scaled linearly
-     - 128.8 mW
-     - 1.45% (17.4 mV)
-     - derived from S9's BIST run
+   * - search workload, measured search
+     - not yet measured
+     - not yet measured
+     - none yet
+   * - BIST, three passes
+     - not yet measured
+     - not yet measured
+     - none yet
+   * - the larger, at 1.25 times and scaled linearly
+     - not yet measured
+     - not yet measured
+     - none yet
 
-The block therefore takes 1.45% of the chip's 2%, and the chip's grid may
-drop at most the remaining 0.55% or so (6.6 mV at 1.2 V) between its supply
-and the taps at 1.25 times the peak power. The peak supply current of the
-block is 85.9 mA (S9's BIST power, 103.03 mW, at 1.2 V, run record R13). How it divides
+The block's share of the chip's 2%, and the drop left to the chip's grid
+between its supply and the taps at 1.25 times the peak power, follow from
+the last row and are not yet measured. The peak supply current of the block
+is the larger window's power at 1.2 V, not yet measured. How it divides
 among the taps has not been computed. The locked block limit has not been
 changed to match this split, and that needs agreement with the chip team.
 
@@ -406,8 +422,9 @@ The procedure is as follows.
 
 While BIST runs, ``s_axis_tready`` is low from one cycle before the first
 macro's BIST enable rises to one cycle after the last falls, and beats
-offered then are not taken. BIST draws about the same power as the search
-workload (103.03 mW against 101.73 mW in S9).
+offered then are not taken. BIST's power over its passes, against the
+search workload's over the measured search, is not yet measured (section
+Supply).
 
 Views
 -----

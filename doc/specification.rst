@@ -880,10 +880,12 @@ Power and decap
 
 The supply enters at five taps per rail on TopMetal2. The static drop limit
 is 2% at 1.25 times the peak workload's power, which is 1.6% (19.2 mV at
-1.2 V) at the workload's own power. Decap is sized by the bypass rule of
-Dally and Poulton, Digital Systems Engineering, section 5.3.5 (On-Chip Bypass
-Capacitors), C >= I_peak t_ck / 4 / (0.05 VDD), with I_peak the larger of the
-search workload's current and the BIST run's. With the plan's estimate of
+1.2 V) at the workload's own power. The peak workload's power is taken over
+the measured search while the next occasion is offered, and BIST's over its
+three passes, each in a window that the testbench marks. Decap is sized by
+the bypass rule of Dally and Poulton, Digital Systems Engineering, section
+5.3.5 (On-Chip Bypass Capacitors), C >= I_peak t_ck / 4 / (0.05 VDD), with
+I_peak the larger of the two windows' currents. With the plan's estimate of
 40 mW at 1.2 V (33 mA) the rule asks for about 1.0 nF. Both the power and the
 decap total are estimates until the workload and BIST runs are simulated on
 the final netlist.

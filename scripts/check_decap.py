@@ -72,7 +72,9 @@ def power_mw(path):
     if not isinstance(value, (int, float)) or not math.isfinite(value) or value <= 0:
         fail(f"{path} has no power_mw figure")
     status = report.get("checks", {}).get("power", {}).get("status", "not given")
-    print(f"Power {value:.2f} mW from {path} ({report.get('name', 'unnamed')}, power check {status})")
+    span = report.get("figures", {}).get("workload_ns", "not given")
+    print(f"Power {value:.2f} mW from {path} ({report.get('name', 'unnamed')}, power check {status}, "
+          f"workload_ns {span})")
     return value
 
 
@@ -94,9 +96,12 @@ if db_path is None:
     db_path = Path(os.environ.get("CHECK_DB", Path(os.environ.get("FLOW_DIR", "build/flow")) / "final.odb"))
 
 # POWER
+# Each run's power is taken over its own window, the measured search or the
+# three BIST passes, and the larger of the two sets the peak current.
 workload = power_mw(arguments.workload)
 bist = power_mw(arguments.bist)
-peak_current = max(workload, bist) * 1e-3 / SUPPLY_V
+peak_run, peak_power = max(("workload", workload), ("BIST", bist), key=lambda entry: entry[1])
+peak_current = peak_power * 1e-3 / SUPPLY_V
 period = clock_period_s()
 needed = peak_current * period * CHARGE_SHARE / (RIPPLE * SUPPLY_V)
 
@@ -122,8 +127,8 @@ for name in sorted(counts):
     placed += counts[name] * capacitance
 
 # BYPASS RULE
-print(f"Peak current {peak_current * 1e3:.1f} mA at {SUPPLY_V} V, clock period {period * 1e9:.2f} ns, "
-      f"ripple {RIPPLE * SUPPLY_V * 1e3:.0f} mV")
+print(f"Peak current {peak_current * 1e3:.1f} mA at {SUPPLY_V} V from the {peak_run} run's {peak_power:.2f} mW, "
+      f"clock period {period * 1e9:.2f} ns, ripple {RIPPLE * SUPPLY_V * 1e3:.0f} mV")
 print(f"Needed C >= I t_ck / 4 / (0.05 VDD) = {needed * 1e12:.0f} pF, placed {placed * 1e12:.0f} pF")
 summary = f"placed decap {placed * 1e12:.0f} pF against {needed * 1e12:.0f} pF needed"
 if placed < needed:

@@ -137,12 +137,16 @@ check-taps-bad: | $(CHECK_WORK)
 
 # Expected to fail: every decap cell is removed. The power reports carry the
 # plan's 40 mW and an assumed 30 mW for BIST, so no signoff run is needed.
+# Then, on the final database, each power report in turn is missing.
 check-decap-bad: | $(CHECK_WORK)
 	printf '%s\n' "$$DECAP_REMOVED" > $(CHECK_WORK)/decap_removed.py
 	$(CHECK_OPENROAD) -python $(CHECK_WORK)/decap_removed.py $(LAYOUT_DB) $(CHECK_WORK)/decap_bad.odb
 	echo '{"name": "plan estimate", "figures": {"power_mw": 40.0}}' > $(CHECK_WORK)/workload_power.json
 	echo '{"name": "assumed BIST", "figures": {"power_mw": 30.0}}' > $(CHECK_WORK)/bist_power.json
+	rm -f $(CHECK_WORK)/no_power.json
 	$(call expect_fail,$(call decap_check,$(CHECK_WORK)/decap_bad.odb,$(CHECK_WORK)/workload_power.json,$(CHECK_WORK)/bist_power.json),decap_bad,^FAIL: placed decap 0 pF)
+	$(call expect_fail,$(call decap_check,$(LAYOUT_DB),$(CHECK_WORK)/no_power.json,$(CHECK_WORK)/bist_power.json),decap_no_workload,no_power.json is missing)
+	$(call expect_fail,$(call decap_check,$(LAYOUT_DB),$(CHECK_WORK)/workload_power.json,$(CHECK_WORK)/no_power.json),decap_no_bist,no_power.json is missing)
 
 # Expected to fail: the spare group nearest the core centre is removed.
 check-spares-bad: | $(CHECK_WORK)

@@ -118,6 +118,11 @@ module solent_prd_tb;
   always @(posedge clk)
     cycle++;
 
+  // Edge n of clk, the one that sets cycle to n, comes half a period into the run's period n.
+  function automatic real clk_edge_ns(longint number);
+    return (number - 0.5) * period_ns;
+  endfunction
+
   // Sample outputs at the falling edge and drive inputs just after the rising one. Verilator may resume the bench
   // after the design's flops have updated at a rising edge.
   task automatic clock_step();
@@ -963,6 +968,10 @@ module solent_prd_tb;
     report_cycles = measured_take_cycle - mark_cycle;
     $display("%t  workload: measured search ends at word %0d of %0d", $realtime, measured_count, expected_count);
     $display("FIGURE report_cycles %0d", report_cycles);
+
+    // power window, the measured search while the next occasion is offered
+    $display("FIGURE search_start_ns %0.2f", clk_edge_ns(mark_cycle));
+    $display("FIGURE search_end_ns %0.2f", clk_edge_ns(measured_take_cycle));
     if (report_cycles > REPORT_CYCLE_LIMIT)
       fail($sformatf("workload: report_cycles %0d over %0d", report_cycles, REPORT_CYCLE_LIMIT));
   endtask
@@ -1033,6 +1042,23 @@ module solent_prd_tb;
     $display("%t  unfinished occasion: no job, and one search-end word for the next occasion", $realtime);
   endtask
 
+  // The passes lie one cycle inside the edges at which s_axis_tready falls and rises again.
+  longint bist_fall_edge = -1;
+  longint bist_rise_edge = -1;
+
+  task automatic watch_bist_passes();
+    bist_fall_edge = -1;
+    bist_rise_edge = -1;
+    do
+      @(negedge clk);
+    while (s_axis_tready === 1'b1);
+    bist_fall_edge = cycle;
+    do
+      @(negedge clk);
+    while (s_axis_tready !== 1'b1);
+    bist_rise_edge = cycle;
+  endtask
+
   task automatic test_bist();
     int     offsets [4] = '{-2, 0, 2, 2562};
     bit     ran;
@@ -1044,6 +1070,9 @@ module solent_prd_tb;
     if (s_axis_tready !== 1'b1)
       fail("bist: s_axis_tready low while the core is idle");
     send_bist_start();
+    fork
+      watch_bist_passes();
+    join_none
     low_cycle = -1;
     while (cycle < bist_request_cycle + 64 && low_cycle < 0) begin
       @(negedge clk);
@@ -1067,6 +1096,15 @@ module solent_prd_tb;
     waiting_for = "the spare pair after BIST";
     while (beats_accepted < 2)
       clock_step();
+
+    // power window, the three passes of this first BIST
+    if (bist_fall_edge < 0 || bist_rise_edge < 0)
+      fail("bist alone: no fall and rise of s_axis_tready around BIST, so no power window");
+    else begin
+      $display("%t  bist alone: s_axis_tready low for %0d cycles", $realtime, bist_rise_edge - bist_fall_edge);
+      $display("FIGURE bist_start_ns %0.2f", clk_edge_ns(bist_fall_edge));
+      $display("FIGURE bist_end_ns %0.2f", clk_edge_ns(bist_rise_edge));
+    end
 
     // second run on the same memories
     repeat (64) clock_step();

@@ -28,6 +28,13 @@ documents only.
 `signoff/pending` is empty. Run record R13 gives both runs, the tapeout
 checklist and the exit criteria.
 
+Power, static IR drop and decap are now judged at the requirement's peak
+workload, each over a window of its run: the measured search while the next
+occasion is offered, and the three BIST passes (integration notes, section
+Supply). S9 judged them at whole-run averages. The windows have not yet run
+on a final database, so the power, drop, decap need and peak current below
+are marked as not yet measured.
+
 The RTL is frozen. The floorplan is built round the data flow (run record
 R7): the strip columns stand on the south edge with channels sized from
 their mouth nets, and one open band along the north edge holds every port.
@@ -69,12 +76,12 @@ made byte for byte. Run record R13 gives the report lines.
 | supply taps | five per rail on TopMetal2 | five per rail; grid passes | S9 |
 | routing | Metal2 to Metal5 signals, no overflow | no overflow at global route; 0 router violations, 5.855 m of wire | G2, S9 |
 | antenna | clean | 0 nets | S9, S10 |
-| power, static IR drop | 1.6% at the workload's power | workload 101.73 mW: 1.14% on VDD, 1.13% on VSS; BIST 103.03 mW: 1.16% on VDD, 1.14% on VSS | S9 |
+| power, static IR drop | 1.6% at the power of each window, the measured search and the BIST passes | not yet measured over the windows (S9 took whole-run averages, run record R13) | none yet |
 | RTL register match | every register paired | rtl and equiv pass; 18 of 36,390 compare points rest on 20,000 random cycles, not on a proof | S9 |
 | DRC, LVS, fill | clean | DRC passes on the whole streamed GDS with the project's fill: the kit's main and extra rules, 862 in all, and its density rules (S9); the release bars leave the extra rules out on a design of over 10,000 cells (590 rules, S10). The SRAMs are the kit's black boxes. LVS passes: 324,712 instances, 98,706 nets and 160 ports, with spare and decap cells | S9, S10 |
 | gate-level runs | BIST and workload on the final netlist | 20 of 20 (ten tests on the synthesised and on the final netlist, each from four initial states), with the kit's SRAM models | S9 |
 | density | the kit's density rules | global 24.6% (GatPoly) to 44.9% (Metal4), each within the kit's limits; lowest 800 um window 27.65% on Metal2 against 25%, highest 46.83% on Metal4 against 75% (`make density-report`, the kit's deck) | S9 |
-| decap | the bypass rule of Dally and Poulton, section 5.3.5 | 4,830 pF placed against 2,554 pF needed (1.89 times), peak current 85.9 mA | S9 |
+| decap | the bypass rule of Dally and Poulton, section 5.3.5, at the larger window's peak current | 4,830 pF placed (S9); the need and the peak current not yet measured over the windows | S9 |
 | hand-off views | GDS, LEF, Liberty at three corners, netlists, SPEF, SDC per mode | built and read back; check-views passes. The Liberty models count the SDC's assumed input driver into the clock arcs: on this block at the clock tree stage, 0.40 ns of clk's insertion and clock-to-output at slow and 0.12 ns at fast (V2). The fix after the release has not run on the final database (run record R14) | S9, V2 |
 | record | the main figures within 2% of `runs/signoff.csv` | S9's figures recorded; 17 of 17 within 2% at the release | S9, S10 |
 
@@ -82,8 +89,8 @@ made byte for byte. Run record R13 gives the report lines.
 
 Closed, on the release's final database: timing in func and shift at every
 corner, hold, clocks and the strip lead, slew, capacitance and fanout,
-antenna, routing, DRC with the kit's extra and density rules, LVS, IR drop
-at both workloads, decap, spares, scan, reset, the gate-level runs,
+antenna, routing, DRC with the kit's extra and density rules, LVS,
+spares, scan, reset, the gate-level runs,
 coverage, mutants, the register match, the hand-off views (but for the
 timing models' assumed driver, below), the floorplan's goals (die area and core aspect), the record, and closure's
 condition: `make signoff` of one commit from a clean checkout ending
@@ -94,7 +101,9 @@ Open: the weaknesses listed under Open items below (setup margin +0.022
 ns, the ECO's round structure, two-user resolution, the size against the
 requirement's estimate, the mutants that no test kills, what
 sign-off's own notes say it left out or estimated, and the release's
-timing models, which carry an assumed driver on the clock ports).
+timing models, which carry an assumed driver on the clock ports), and
+power, IR drop and decap over the two windows, which have not yet run on
+a final database.
 
 ## Run history
 
@@ -342,6 +351,8 @@ when the content of their inputs changes.
 `signoff` is the project's sign-off command. Only its `SIGNOFF PASS`
 counts as signed off. CI runs `signoff run signoff/solent_prd.toml --only
 lock,design,bench,mutants,coverage` and the early run on the placed
-database. `make signoff` runs the full command, the BIST run's power from
-`signoff/solent_prd_bist.toml`, and the project's own checks of the layout,
+database. `make signoff` runs the full command, the BIST run's power over
+its passes from `signoff/solent_prd_bist.toml` (which shares
+`signoff/solent_prd_common.toml` with the main configuration), and the
+project's own checks of the layout,
 scan and reset, each of which has a `-bad` target that must fail.
