@@ -309,16 +309,14 @@ class Detector:
         if level is None:
             return
         occasion = self.sets[cell][level]
-        if not occasion.running:
-            if first and symbol == 0:
-                self.start(cell, level)
-        elif symbol != occasion.last_symbol:
-            if symbol == 0 and first:
-                self.start(cell, level)
-            elif symbol == 0 and occasion.last_symbol == 5:
-                self.advance(occasion)
+        starts = first and symbol == 0 and (not occasion.running or symbol != occasion.last_symbol)
+        if starts:
+            self.start(cell, level)
+        elif occasion.running and symbol != occasion.last_symbol and symbol == 0 and occasion.last_symbol == 5:
+            self.advance(occasion)
         occasion.last_symbol = symbol
-        if occasion.running and occasion.blocks >> block & 1:
+        # The pair that starts an occasion goes on even when the new blocks leave its own block out.
+        if occasion.running and (starts or occasion.blocks >> block & 1):
             self.combine(cell, level, occasion, tone, symbol, samples)
 
     def advance(self, occasion):
