@@ -446,6 +446,29 @@ def test_configuration_copied_at_occasion_start():
     assert levels == [0, 0, 1, 0, 2]
 
 
+def test_restart_pair_is_combined():
+    rng = random.Random(11)
+    users = {slot: [cases.make_user(rng, rng.randrange(256), 300)] for slot in range(12)}
+    earlier_users = {slot: [cases.make_user(rng, rng.randrange(256), 300)] for slot in range(12)}
+    moved = {0: (0b0010, 0, 2000, 9), 2: (0b0001, 0, 2000, 9)}
+    occasion = cases.Occasion(0, 2, [0], 0, 1, 0x33, users)
+
+    clean = cases.Case("clean")
+    clean.configure(0, 0x33, moved)
+    clean.stream(cases.Channel(1, {0: 0}).beats([occasion], range(4)))
+
+    # Level 0 is left running on block 0, then block 0 moves to level 2.
+    restart = cases.Case("restart")
+    restart.configure(0, 0x33, {0: (0b0001, 0, 2000, 9)})
+    earlier = cases.Occasion(0, 0, [0], 0, 1, 0x33, earlier_users)
+    restart.stream(cases.Channel(2, {0: 0}).beats([earlier], range(2)))
+    restart.configure(0, 0x33, moved)
+    restart.stream(cases.Channel(1, {0: 0}).beats([occasion], range(4)))
+
+    assert len(clean.detector.reports) > 0
+    assert restart.detector.reports == clean.detector.reports
+
+
 def test_dropped_beats_leave_results():
     case = cases.errors()
     assert case.detector.status == 0
