@@ -44,7 +44,8 @@
       "+test=peak",
       "+test=levels",
       "+test=scaling",
-      "+test=errors"
+      "+test=errors",
+      "+test=jobs"
     ]
   },
   "spec": "doc/specification.rst",

@@ -395,14 +395,31 @@ module solent_prd_tb;
     user_place = word[61:50];
   endfunction
 
+  // Words of a clean replay are kept as the expected words of the run that follows.
+  bit          recording = 1'b0;
+  bit          reports_held = 1'b0;
+  logic [63:0] recorded [$];
+  int          recorded_ends = 0;
+
+  function automatic void record_report(logic [63:0] word);
+    note_progress();
+    recorded.push_back(word);
+    if (word[63:62] == 2'b10)
+      recorded_ends++;
+  endfunction
+
   // A word seen with rpt_ready at the falling edge is taken at the next rising edge.
   always @(negedge clk)
-    if (monitor_on && rst_n && rpt_valid === 1'b1 && rpt_ready === 1'b1)
-      take_report(rpt_data);
+    if (monitor_on && rst_n && rpt_valid === 1'b1 && rpt_ready === 1'b1) begin
+      if (recording)
+        record_report(rpt_data);
+      else
+        take_report(rpt_data);
+    end
 
   always @(posedge clk) begin
     #(DRIVE_NS);
-    rpt_ready = monitor_on && (ready_low_percent == 0 || random_below(100) >= ready_low_percent);
+    rpt_ready = monitor_on && !reports_held && (ready_low_percent == 0 || random_below(100) >= ready_low_percent);
   end
 
   task automatic finish_reports(int generation);
@@ -1059,6 +1076,264 @@ module solent_prd_tb;
     bist_rise_edge = cycle;
   endtask
 
+  // JOB QUEUE AND SHARED BLOCKS
+  localparam int JOB_QUIET_CYCLES = 4000;          // a silent one-block job ends every 1,032 cycles
+  localparam int JOB_HOLD_CYCLES = 5000;           // the longest group-end hold here is about 2,700 cycles
+
+  int hold_limit = 0;                              // 0 turns the stream hold check off
+  int hold_cycles = 0;
+
+  // A beat that waits longer than the limit is held for good, so the stream is abandoned.
+  always @(negedge clk) begin
+    if (s_axis_tvalid && s_axis_tready !== 1'b1)
+      hold_cycles++;
+    else
+      hold_cycles = 0;
+    if (hold_limit > 0 && hold_cycles == hold_limit) begin
+      fail($sformatf("%s: beat %0d (tuser %h) offered for %0d cycles with s_axis_tready low", case_name,
+                     beats_accepted + 1, s_axis_tuser, hold_limit));
+      stream_generation++;
+    end
+  end
+
+  // Fixed samples for each key and beat, so that a replay sends the same occasion again.
+  function automatic logic [31:0] occasion_sample(int unsigned key, int unsigned index);
+    int unsigned value;
+    value = key ^ (index * 32'h9E37_79B9);
+    value = value ^ (value >> 16);
+    value = value * 32'h85EB_CA6B;
+    value = value ^ (value >> 13);
+    value = value * 32'hC2B2_AE35;
+    value = value ^ (value >> 16);
+    return value & 32'h0FFF_0FFF;
+  endfunction
+
+  // One repetition on the given blocks, tones ascending in each symbol. Key 0 sends a silent occasion.
+  task automatic send_occasion(logic [3:0] cell_id, logic [3:0] blocks, int unsigned key, int generation);
+    int unsigned index = 0;
+    for (int group = 0; group < 4; group++)
+      for (int symbol = 0; symbol < 6; symbol++)
+        for (int tone = 0; tone < 48; tone++)
+          for (int antenna = 0; antenna < 2; antenna++) begin
+            if (!blocks[tone / 12])
+              continue;
+            if (generation != stream_generation)
+              return;
+            offer_beat({cell_id, 1'(antenna), 6'(tone), 1'b0, 1'(group == 0), 3'(symbol)},
+                       key == 0 ? 32'h0000_0000 : occasion_sample(key, index), generation);
+            index++;
+          end
+  endtask
+
+  task automatic start_recording();
+    recorded.delete();
+    recorded_ends = 0;
+    recording = 1'b1;
+  endtask
+
+  task automatic wait_recorded(int jobs);
+    waiting_for = $sformatf("%0d search-end words of the %s replay", jobs, case_name);
+    note_progress();
+    while (recorded_ends < jobs && cycle - progress_cycle <= JOB_QUIET_CYCLES)
+      clock_step();
+    if (recorded_ends < jobs)
+      fail($sformatf("%s replay: %0d of %0d search-end words, then none for %0d cycles", case_name, recorded_ends, jobs,
+                     JOB_QUIET_CYCLES));
+  endtask
+
+  // Appends job `job` of the replay, its search-end word included.
+  function automatic void expect_recorded_job(int job);
+    int ends = 0;
+    foreach (recorded[index]) begin
+      if (ends == job) begin
+        expected_count++;
+        expected[expected_count] = recorded[index];
+      end
+      if (recorded[index][63:62] == 2'b10)
+        ends++;
+    end
+  endfunction
+
+  // A silent occasion leaves a flat metric with no local maximum, so its job gives the search-end word alone.
+  function automatic void expect_silent_job(logic [3:0] cell_id, logic [1:0] level);
+    expected_count++;
+    expected[expected_count] = {2'b10, cell_id, level, 7'd0, 49'd0};
+  endfunction
+
+  // Waits until `count` words are taken. A search that gives nothing for JOB_QUIET_CYCLES has lost its jobs.
+  task automatic wait_job_reports(int count);
+    int ends_expected = 0;
+    int ends_taken = 0;
+    waiting_for = $sformatf("%s report words (%0d expected)", case_name, count);
+    note_progress();
+    while (taken_count < count && cycle - progress_cycle <= JOB_QUIET_CYCLES)
+      clock_step();
+    if (taken_count >= count)
+      return;
+    for (int index = 1; index <= count; index++)
+      if (expected[index][63:62] == 2'b10) begin
+        ends_expected++;
+        if (index <= taken_count)
+          ends_taken++;
+      end
+    fail($sformatf("%s: %0d of %0d search-end words (%0d of %0d words) taken, then none for %0d cycles", case_name,
+                   ends_taken, ends_expected, taken_count, count, JOB_QUIET_CYCLES));
+  endtask
+
+  task automatic test_jobs();
+    cycle_limit = 300000;
+    hold_limit = JOB_HOLD_CYCLES;
+    full_queue();
+    reset_both();
+    shared_block();
+    hold_limit = 0;
+  endtask
+
+  // Job 1 stays running behind rpt_ready low while 47 silent jobs queue, one on every other cell and level, and
+  // three more come on block 3 of cells 0 to 2, which no pending job names. That gives 50 jobs waiting behind
+  // job 1. The words of the four jobs with data come from a replay with rpt_ready high.
+  task automatic full_queue();
+    int unsigned keys [4];
+    int          errors_before;
+    int          generation;
+    int          first_words;
+    int          jobs;
+    longint      release_cycle;
+    longint      first_end_delay;
+    errors_before = error_count;
+    case_name = "jobs queue";
+    generation = stream_generation;
+    foreach (keys[index])
+      keys[index] = random_word() | 32'd1;
+
+    // level l on block l, one repetition, cells 0 to 2 level 0 with a seed and SHIFT 13
+    for (int cell_index = 0; cell_index < 16; cell_index++)
+      for (int level = 0; level < 3; level++)
+        ring_write_checked({4'(cell_index), 4'(2 + 4 * level)}, 8'(1 << level), generation);
+    for (int cell_index = 0; cell_index < 3; cell_index++) begin
+      ring_write_checked({4'(cell_index), 4'd0}, 8'(random_word()), generation);
+      ring_write_checked({4'(cell_index), 4'd1}, 8'(random_below(2)), generation);
+      ring_write_checked({4'(cell_index), 4'd5}, 8'd13, generation);
+    end
+
+    // replay of the jobs with data
+    start_recording();
+    send_occasion(4'd0, 4'b0001, keys[0], generation);
+    for (int cell_index = 0; cell_index < 3; cell_index++) begin
+      ring_write_checked({4'(cell_index), 4'd2}, 8'h08, generation);
+      send_occasion(4'(cell_index), 4'b1000, keys[cell_index + 1], generation);
+    end
+    wait_recorded(4);
+    recording = 1'b0;
+    for (int cell_index = 0; cell_index < 3; cell_index++)
+      ring_write_checked({4'(cell_index), 4'd2}, 8'h01, generation);
+
+    // expected words in the order raised
+    taken_count = 0;
+    expected_count = 0;
+    expect_recorded_job(0);
+    first_words = expected_count;
+    for (int cell_index = 0; cell_index < 16; cell_index++)
+      for (int level = 0; level < 3; level++)
+        if (cell_index != 0 || level != 0)
+          expect_silent_job(4'(cell_index), 2'(level));
+    for (int job = 1; job < 4; job++)
+      expect_recorded_job(job);
+    jobs = 51;
+
+    // job 1 pauses on the full report queue, then 47 jobs queue behind it
+    reports_held = 1'b1;
+    send_occasion(4'd0, 4'b0001, keys[0], generation);
+    for (int cell_index = 0; cell_index < 16; cell_index++)
+      for (int level = 0; level < 3; level++)
+        if (cell_index != 0 || level != 0)
+          send_occasion(4'(cell_index), 4'(1 << level), 0, generation);
+
+    // jobs 49 to 51 on block 3
+    for (int cell_index = 0; cell_index < 3; cell_index++) begin
+      ring_write_checked({4'(cell_index), 4'd2}, 8'h08, generation);
+      send_occasion(4'(cell_index), 4'b1000, keys[cell_index + 1], generation);
+    end
+    idle_cycles(64, generation);
+    reports_held = 1'b0;
+    release_cycle = cycle;
+
+    // Had job 1 ended before the release, its search-end word would follow its other words at once.
+    wait_job_reports(first_words);
+    first_end_delay = cycle - release_cycle;
+    if (taken_count >= first_words && first_end_delay <= first_words + 8)
+      fail($sformatf("%s: job 1 ended %0d cycles after rpt_ready rose, so it was not held running", case_name,
+                     first_end_delay));
+    wait_job_reports(expected_count);
+
+    // an occasion of cell 1 on block 3 passes its group ends
+    expect_silent_job(4'd1, 2'd0);
+    jobs++;
+    send_occasion(4'd1, 4'b1000, 0, generation);
+    if (generation == stream_generation)
+      wait_job_reports(expected_count);
+    repeat (QUIET_CYCLES) clock_step();
+    if (error_count == errors_before)
+      $display("%t  jobs: %0d jobs with 50 waiting at once gave all %0d words, and block 3 of cell 1 streams on",
+               $realtime, jobs, expected_count);
+  endtask
+
+  // Cell 6 has level 0 on block 1 and level 1 on blocks 1 and 2, so both jobs of one occasion name block 1, and
+  // level 1 reads the words that level 0's pairs left there. The next occasion of level 0 follows at once, behind
+  // a long job of cell 9. The replay sends it only after every report.
+  task automatic shared_block();
+    int unsigned keys [3];
+    int          errors_before;
+    int          generation;
+    int          shared_users;
+    errors_before = error_count;
+    case_name = "jobs shared block";
+    generation = stream_generation;
+    foreach (keys[index])
+      keys[index] = random_word() | 32'd1;
+
+    // cell 9 level 0 on blocks 0 and 1; cell 6 level 0 on block 1 and level 1 on blocks 1 and 2
+    ring_write_checked(8'h90, 8'(random_word()), generation);
+    ring_write_checked(8'h92, 8'h03, generation);
+    ring_write_checked(8'h95, 8'd13, generation);
+    ring_write_checked(8'h60, 8'(random_word()), generation);
+    ring_write_checked(8'h61, 8'(random_below(2)), generation);
+    ring_write_checked(8'h62, 8'h02, generation);
+    ring_write_checked(8'h65, 8'd13, generation);
+    ring_write_checked(8'h66, 8'h06, generation);
+    ring_write_checked(8'h69, 8'd13, generation);
+
+    // replay
+    start_recording();
+    send_occasion(4'd9, 4'b0011, keys[0], generation);
+    send_occasion(4'd6, 4'b0110, keys[1], generation);
+    wait_recorded(3);
+    send_occasion(4'd6, 4'b0010, keys[2], generation);
+    wait_recorded(4);
+    recording = 1'b0;
+    shared_users = 0;
+    foreach (recorded[index])
+      if (recorded[index][63:56] == {2'b01, 4'd6, 2'd1} && recorded[index][55:50] < 6'd24)
+        shared_users++;
+    if (shared_users == 0)
+      fail($sformatf("%s replay: no user of level 1 on block 1", case_name));
+
+    // the next occasion at once
+    taken_count = 0;
+    expected_count = 0;
+    for (int job = 0; job < 4; job++)
+      expect_recorded_job(job);
+    send_occasion(4'd9, 4'b0011, keys[0], generation);
+    send_occasion(4'd6, 4'b0110, keys[1], generation);
+    send_occasion(4'd6, 4'b0010, keys[2], generation);
+    if (generation == stream_generation)
+      wait_job_reports(expected_count);
+    repeat (QUIET_CYCLES) clock_step();
+    if (error_count == errors_before)
+      $display("%t  jobs: level 1 read block 1 before the next occasion wrote it (%0d words as the replay)", $realtime,
+               expected_count);
+  endtask
+
   task automatic test_bist();
     int     offsets [4] = '{-2, 0, 2, 2562};
     bit     ran;
@@ -1657,6 +1932,7 @@ module solent_prd_tb;
       "resets": test_resets();
       "backpressure": run_case("random", 30, 30, NO_BIST);
       "levels": test_levels();
+      "jobs": test_jobs();
       "sweep", "peak": test_search_cases(test_name);
       "scaling", "errors", "random": run_case(test_name, 0, 0, NO_BIST);
       default: fail($sformatf("no test named %s", test_name));
