@@ -43,6 +43,7 @@
       "+test=sweep",
       "+test=peak",
       "+test=levels",
+      "+test=occasions",
       "+test=scaling",
       "+test=errors",
       "+test=jobs"

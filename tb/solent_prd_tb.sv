@@ -1334,6 +1334,223 @@ module solent_prd_tb;
                expected_count);
   endtask
 
+  // OCCASION STARTS
+  localparam int         STORED_GROUPS = 8;
+  localparam logic [3:0] SWEEP_CELL = 4'd6;          // level 1 of this cell
+  localparam logic [7:0] SWEEP_CONTROL = {SWEEP_CELL, 4'd6};
+  localparam logic [7:0] OLD_CONTROL = 8'h0F;         // REPS 0, blocks 0 to 3
+  localparam logic [7:0] NEW_CONTROL = 8'h15;         // REPS 1, blocks 0 and 2
+  localparam int         FIRST_OFFSET = 6;
+  localparam int         LAST_OFFSET = 19;
+  localparam logic [3:0] RESTART_CELL = 4'd9;
+
+  logic [31:0] stored_samples [STORED_GROUPS][6][48][2];
+  realtime     clk_rise_time = 0.0;
+
+  always @(posedge clk)
+    clk_rise_time = $realtime;
+
+  function automatic void make_stored_samples();
+    foreach (stored_samples[group, symbol, tone, antenna])
+      stored_samples[group][symbol][tone][antenna] = random_word() & 32'h0FFF_0FFF;
+  endfunction
+
+  // Offers stored groups on every tone of the given blocks, with the first-group flag on group 0.
+  task automatic send_stored_groups(logic [3:0] cell_id, int first_group, int last_group, logic [3:0] blocks);
+    for (int group = first_group; group <= last_group; group++)
+      for (int symbol = 0; symbol < 6; symbol++)
+        for (int tone = 0; tone < 48; tone++)
+          if (blocks[tone / 12])
+            for (int antenna = 0; antenna < 2; antenna++)
+              offer_beat({cell_id, 1'(antenna), 6'(tone), 1'b0, group == 0, 3'(symbol)},
+                         stored_samples[group][symbol][tone][antenna], stream_generation);
+  endtask
+
+  task automatic stop_recording(int ends, output logic [63:0] words [$]);
+    waiting_for = $sformatf("%s: search-end word %0d", case_name, ends);
+    while (recorded_ends < ends)
+      clock_step();
+    repeat (QUIET_CYCLES) clock_step();
+    recording = 1'b0;
+    words = recorded;
+  endtask
+
+  function automatic bit same_words(logic [63:0] first [$], logic [63:0] second [$]);
+    if (first.size() != second.size())
+      return 1'b0;
+    foreach (first[index])
+      if (first[index] !== second[index])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic string summary(logic [63:0] words [$]);
+    logic [3:0] blocks;
+    blocks = '0;
+    if (words.size() == 0)
+      return "no word";
+    foreach (words[index])
+      if (words[index][63:62] == 2'b01)
+        blocks[words[index][55:50] / 12] = 1'b1;
+    return $sformatf("%0d words with users in BLOCKS 0x%h, %s", words.size(), blocks, describe(words[words.size() - 1]));
+  endfunction
+
+  // Returns after a rising ring_clk edge whose next falling edge, where a frame queued now puts out B0, lies 30% to
+  // 80% of a clk period after a rising clk edge. B2 is sampled 100 ns later at nearly the same phase, so the write
+  // then reaches the registers a fixed number of clk edges after B0 in every pass.
+  task automatic align_ring_phase();
+    real share;
+    waiting_for = "a ring edge at the wanted clk phase";
+    for (int attempt = 0; attempt < 64; attempt++) begin
+      @(posedge ring_clk);
+      share = ($realtime + ring_period_ns / 2.0 - clk_rise_time) / period_ns;
+      share = share - $floor(share);
+      if (share > 0.3 && share < 0.8)
+        return;
+    end
+    fail("write at an occasion start: no ring edge at the wanted clk phase");
+  endtask
+
+  // One occasion of the sweep level: four groups on all blocks, then, if the level still runs as it does with
+  // REPS 1, four more on blocks 0 and 2, the blocks that it then owns.
+  task automatic sweep_occasion(output logic [63:0] words [$], output int groups);
+    logic [7:0] status;
+    logic [7:0] state;
+    start_recording();
+    send_stored_groups(SWEEP_CELL, 0, 3, 4'hF);
+    groups = 4;
+    ring_access(1'b0, {SWEEP_CELL, 4'd14}, 8'h00, status, state);
+    if (status != STATUS_OK)
+      fail($sformatf("%s: CELL_STATE read got status %02h", case_name, status));
+    if (state[1]) begin
+      send_stored_groups(SWEEP_CELL, 4, 7, 4'h5);
+      groups = 8;
+    end
+    stop_recording(1, words);
+  endtask
+
+  // A write of LEVEL_CTRL from 0x0F to 0x15 while the start pair of an occasion goes through the scheduler. Each
+  // occasion must report exactly as under the old value or as under the new one.
+  task automatic write_meets_start();
+    logic [63:0] old_words [$];
+    logic [63:0] new_words [$];
+    logic [63:0] words [$];
+    int          groups;
+    int          old_seen;
+    int          new_seen;
+    int          errors_before;
+    case_name = "write at an occasion start";
+    errors_before = error_count;
+    old_seen = 0;
+    new_seen = 0;
+    make_stored_samples();
+    reset_both();
+    cycle_limit = cycle + 60000;
+
+    // seed, SHIFT 13 and ETA 0 on level 1
+    ring_write_checked({SWEEP_CELL, 4'd0}, 8'h5B, stream_generation);
+    ring_write_checked({SWEEP_CELL, 4'd1}, 8'h01, stream_generation);
+    ring_write_checked({SWEEP_CELL, 4'd9}, 8'd13, stream_generation);
+
+    // references without a write during the occasion
+    ring_write_checked(SWEEP_CONTROL, OLD_CONTROL, stream_generation);
+    sweep_occasion(old_words, groups);
+    ring_write_checked(SWEEP_CONTROL, NEW_CONTROL, stream_generation);
+    sweep_occasion(new_words, groups);
+    if (old_words.size() < 2 || new_words.size() < 2 || same_words(old_words, new_words))
+      fail($sformatf("%s: the old value gives %s and the new one %s, expected distinct users", case_name,
+                     summary(old_words), summary(new_words)));
+
+    // The ring phase is fixed, so the write reaches the registers at one clk edge after B0 in every pass, and the
+    // start pair reaches the lookup stage a fixed number of cycles after its first beat. The outcome then turns from
+    // the old value to the new one at a single offset, where the write meets the lookup stage. At the rated clocks
+    // that is offset 12, the last one that may take the old value, so offsets 6 to 19 keep six either side in place
+    // of 0 to 45, and the run fails unless both outcomes occur among them.
+    for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET; offset++) begin
+      int id;
+      cycle_limit = cycle + 30000;
+      ring_write_checked(SWEEP_CONTROL, OLD_CONTROL, stream_generation);
+      ring_idle();
+      align_ring_phase();
+      id = ring_submit(1'b1, 7'd0, SWEEP_CONTROL, NEW_CONTROL);
+      waiting_for = "B0 of the LEVEL_CTRL write";
+      while (ring_stage.frame != id)
+        clock_step();
+      repeat (offset) clock_step();
+      sweep_occasion(words, groups);
+      ring_wait(id);
+      if (frame_status[id % RING_SLOTS] != STATUS_OK)
+        fail($sformatf("%s: LEVEL_CTRL write got status %02h", case_name, frame_status[id % RING_SLOTS]));
+      if (same_words(words, old_words))
+        old_seen++;
+      else if (same_words(words, new_words))
+        new_seen++;
+      else
+        fail($sformatf("%s: beats %0d cycles after B0 give a job after %0d groups and %s, neither value's reports",
+                       case_name, offset, groups, summary(words)));
+    end
+
+    if (old_seen == 0 || new_seen == 0)
+      fail($sformatf("%s: %0d offsets took the old value and %0d the new one, expected both", case_name, old_seen,
+                     new_seen));
+    if (error_count == errors_before)
+      $display("%t  %s: offsets %0d to %0d, %0d as the old value and %0d as the new one", $realtime, case_name,
+               FIRST_OFFSET, LAST_OFFSET, old_seen, new_seen);
+  endtask
+
+  // Level 0 leaves an occasion on block 0 after two groups. Its blocks then move to block 2 and level 2 takes
+  // block 0, and the next occasion on block 0 starts while level 0 still runs there. Level 2 must report exactly
+  // as in a replay with nothing running.
+  task automatic restart_without_block();
+    logic [63:0] clean_words [$];
+    int          errors_before;
+    case_name = "restart without its block";
+    errors_before = error_count;
+
+    // clean replay
+    reset_both();
+    cycle_limit = cycle + 20000;
+    ring_write_checked({RESTART_CELL, 4'd0}, 8'hA7, stream_generation);
+    ring_write_checked({RESTART_CELL, 4'd2}, 8'h04, stream_generation);
+    ring_write_checked({RESTART_CELL, 4'd10}, 8'h01, stream_generation);
+    ring_write_checked({RESTART_CELL, 4'd13}, 8'd13, stream_generation);
+    start_recording();
+    send_stored_groups(RESTART_CELL, 0, 3, 4'h1);
+    stop_recording(1, clean_words);
+    if (clean_words.size() < 2)
+      fail($sformatf("%s: the clean replay gives %s, expected users", case_name, summary(clean_words)));
+
+    // two groups of level 0 on block 0
+    reset_both();
+    cycle_limit = cycle + 20000;
+    ring_write_checked({RESTART_CELL, 4'd0}, 8'hA7, stream_generation);
+    ring_write_checked({RESTART_CELL, 4'd2}, 8'h01, stream_generation);
+    ring_write_checked({RESTART_CELL, 4'd5}, 8'd13, stream_generation);
+    ring_write_checked({RESTART_CELL, 4'd13}, 8'd13, stream_generation);
+    send_group(RESTART_CELL, 1'b1, 12, 1'b0);
+    send_group(RESTART_CELL, 1'b0, 12, 1'b0);
+    ring_read_checked({RESTART_CELL, 4'd14}, 8'h01, stream_generation);
+
+    // new blocks, then the replayed occasion
+    ring_write_checked({RESTART_CELL, 4'd2}, 8'h04, stream_generation);
+    ring_write_checked({RESTART_CELL, 4'd10}, 8'h01, stream_generation);
+    foreach (clean_words[index])
+      expected[index + 1] = clean_words[index];
+    expected_count = clean_words.size();
+    taken_count = 0;
+    send_stored_groups(RESTART_CELL, 0, 3, 4'h1);
+    finish_reports(stream_generation);
+    if (taken_count != expected_count)
+      fail($sformatf("%s: %0d of %0d report words taken", case_name, taken_count, expected_count));
+    if (error_count == errors_before)
+      $display("%t  %s: level 2 reports as in the clean replay, %s", $realtime, case_name, summary(clean_words));
+  endtask
+
+  task automatic test_occasions();
+    write_meets_start();
+    restart_without_block();
+  endtask
+
   task automatic test_bist();
     int     offsets [4] = '{-2, 0, 2, 2562};
     bit     ran;
@@ -1933,6 +2150,7 @@ module solent_prd_tb;
       "backpressure": run_case("random", 30, 30, NO_BIST);
       "levels": test_levels();
       "jobs": test_jobs();
+      "occasions": test_occasions();
       "sweep", "peak": test_search_cases(test_name);
       "scaling", "errors", "random": run_case(test_name, 0, 0, NO_BIST);
       default: fail($sformatf("no test named %s", test_name));
