@@ -30,12 +30,116 @@ foreach inst [$block getInsts] {
   }
 }
 
+# QUIET FLOPS
+# scan_out shows its chain's last flop in functional mode, so that flop must
+# stay known once reset has acted, with the inputs held low as the four-state
+# reset run holds them. A reset flop is quiet if, while every quiet flop is 0,
+# its D is 0 or the clock gate in front of it is closed (GATE and SCE at 0).
+# Starting from every reset flop, the flops that the timer's constant
+# propagation does not find so are dropped until none is, and the flops left
+# then stay 0 from reset on. The resets are left unknown, so the set holds in
+# either domain's reset.
+proc clock_gate_pins {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return {}
+    }
+    set master [[$driver getMaster] getName]
+    if {$master eq "sg13g2_slgcp_1"} {
+      set pins [list [get_pins -quiet "[$driver getName]/GATE"] [get_pins -quiet "[$driver getName]/SCE"]]
+      if {[lsearch -exact $pins ""] >= 0} {
+        error "clock gate [$driver getName] of [$flop getName] not found by the timer"
+      }
+      return $pins
+    }
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+      return {}
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return {}
+}
+
+proc is_zero {pins} {
+  foreach pin $pins {
+    if {[sta::pin_sim_logic_value $pin] ne "0"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+foreach port {s_axis_tvalid s_axis_tdata* s_axis_tuser* rpt_ready ring_rx_data* ring_rx_frame scan_en test_mode scan_in*} {
+  set_logic_zero [get_ports $port]
+}
+set quiet_names {}
+set quiet_q {}
+set quiet_d {}
+set quiet_gate {}
+foreach cell [get_cells -filter "ref_name =~ sg13g2_sdf*" *] {
+  set cell_pins {}
+  foreach pin [get_pins -of_objects $cell] {
+    dict set cell_pins [get_property $pin lib_pin_name] $pin
+  }
+  if {[sta::pin_sim_logic_value [dict get $cell_pins RESET_B]] eq "1"} {
+    continue
+  }
+  set name [get_full_name $cell]
+  set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  if {$inst eq "NULL"} {
+    error "flop $name not found in the database"
+  }
+  lappend quiet_names [$inst getName]
+  lappend quiet_q [dict get $cell_pins Q]
+  lappend quiet_d [dict get $cell_pins D]
+  lappend quiet_gate [clock_gate_pins $inst]
+}
+set reset_flops [llength $quiet_names]
+set_case_analysis 0 $quiet_q
+while {1} {
+  set kept_names {}
+  set kept_q {}
+  set kept_d {}
+  set kept_gate {}
+  set dropped_q {}
+  foreach name $quiet_names q $quiet_q d $quiet_d gate $quiet_gate {
+    if {[is_zero [list $d]] || ([llength $gate] > 0 && [is_zero $gate])} {
+      lappend kept_names $name
+      lappend kept_q $q
+      lappend kept_d $d
+      lappend kept_gate $gate
+    } else {
+      lappend dropped_q $q
+    }
+  }
+  if {[llength $dropped_q] == 0} {
+    break
+  }
+  unset_case_analysis $dropped_q
+  set quiet_names $kept_names
+  set quiet_q $kept_q
+  set quiet_d $kept_d
+  set quiet_gate $kept_gate
+}
+unset_case_analysis $quiet_q
+set quiet [dict create]
+foreach name $quiet_names {
+  dict set quiet $name 1
+}
+puts "Quiet flops: [dict size $quiet] of $reset_flops reset flops"
+
 # ORDER BY LOCATION
 # Flops are walked up and down 20 um columns from west to east, and the walk
 # of each clock is cut into its chains. A chain never ends on a flop whose Q
 # feeds one D pin alone, so no chain ends on a synchronizer's first stage. It
-# ends on a flop with a real reset, so that scan_out is known once reset has
-# acted.
+# ends on a quiet flop, so that scan_out is known once reset has acted.
 proc walk {insts} {
   set column_width [expr {20 * [[ord::get_db_block] getDbUnitsPerMicron]}]
   set keyed {}
@@ -49,6 +153,9 @@ proc walk {insts} {
 }
 
 proc may_end_chain {inst} {
+  if {![dict exists $::quiet [$inst getName]]} {
+    return 0
+  }
   foreach iterm [[[$inst findITerm RESET_B] getNet] getITerms] {
     if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
       return 0
@@ -73,9 +180,13 @@ foreach {clock count} [string map {: " "} $::env(SCAN_CHAINS)] {
   for {set part 0} {$part < $count} {incr part} {
     set members [lrange $order [expr {$part * $total / $count}] [expr {($part + 1) * $total / $count - 1}]]
     set last [expr {[llength $members] - 1}]
-    while {![may_end_chain [lindex $members $last]]} {
+    while {$last >= 0 && ![may_end_chain [lindex $members $last]]} {
       incr last -1
     }
+    if {$last < 0} {
+      error "chain $chain on $clock has no quiet flop to end on"
+    }
+    puts "Chain $chain ends on [[lindex $members $last] getName], [expr {[llength $members] - 1 - $last}] flops from its end"
     set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
     set chains($chain) $members
     puts "Chain $chain on $clock: [llength $members] flops"
