@@ -66,3 +66,9 @@ v2,2026-12-27,e028fcb,views_model_cts,0.002,0.00,0.075,,,
 b2g,2026-12-27,06b6181,global_route,-0.425,-6.17,0.035,0,,
 b2d,2026-12-27,06b6181,detail_route,-0.993,-2.83,-0.155,,0,
 b2e1,2026-12-27,06b6181,eco_route,-0.249,-0.73,0.045,,0,
+b3p,2026-12-27,c35ea9a,detail_place,0.03,0.00,,,,
+b3c,2026-12-27,c35ea9a,cts,0.008,0.00,0.036,,,
+b3g,2026-12-27,c35ea9a,global_route,-0.775,-3.98,0.038,0,,
+b4p,2026-12-27,a6d34c0,detail_place,0.03,0.00,,,,
+b4c,2026-12-27,a6d34c0,cts,0.008,0.00,0.036,,,
+b4g,2026-12-27,a6d34c0,global_route,-0.517,-2.05,0.035,0,,

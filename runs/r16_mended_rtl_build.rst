@@ -1,0 +1,119 @@
+R16: the mended RTL, its tests and its new layout, in part
+=========================================================
+
+Release 1.0 loses or corrupts detections in four cases, each with legal
+input at the rated clocks. Commit 6d71375 mends them, and two new bench
+runs show each case failing on release 1.0's RTL and passing on the mended
+RTL. Because the design is laid out, the mended RTL is laid out again from
+synthesis (run B3), and the windows of power and IR (integration notes,
+section Supply) are to be judged on that database.
+
+Defects and mends
+-----------------
+
+- The job queue held 48 jobs and dropped any job beyond that, while the
+  pending blocks still held the stream for it. A level that is given
+  another block while its first job is pending raises a second job, so up
+  to one job per cell and highest block can wait. The queue now holds 64.
+- A level's REPS and the seed were taken when the start pair entered the
+  scheduler's lookup stage, and BLOCKS, ETA and SHIFT one edge later. A
+  LEVEL_CTRL write on that edge gave an occasion half of each value. All
+  five are now taken on the same edge.
+- The pending blocks in search control, and the raised blocks that bridge
+  the time until a job reaches it, were one flag per cell and block, so the
+  first job's read released the hold while a second job that names the same
+  block still had to read it. Both are now counts (three bits, at most four
+  jobs per cell and block).
+- A flagged symbol-0 pair that restarted a level by its old copy was dropped
+  when the new copy lacked its block, and the level that took the block
+  over then added symbols 1 to 5 to a stale running sum. A start is now
+  always processed. The reference model had the same rule and is mended
+  with it (model test ``test_restart_pair_is_combined``, which fails on the
+  old model).
+
+The bench runs, from the specification:
+
+======================  ==========================================  ==============================================
+run                     release 1.0 (371c643, RTL and new bench)    mended RTL (8cec4f7)
+======================  ==========================================  ==============================================
+``jobs``                ``FAIL jobs queue: 49 of 51 search-end      ``jobs: 52 jobs with 50 waiting at once gave
+                        words (92 of 137 words) taken, then none    all 138 words, and block 3 of cell 1 streams
+                        for 4000 cycles``                           on``; ``level 1 read block 1 before the next
+                                                                    occasion wrote it (138 words as the replay)``
+``occasions``           ``FAIL write at an occasion start: beats    pass: every offset gives the old or the new
+                        12 cycles after B0 give a job after 4       configuration's reports, and the restart
+                        groups and 47 words with users in BLOCKS    reports as the clean replay
+                        0x5 ... neither value's reports``; the
+                        restart's report 11 of 24 differs
+======================  ==========================================  ==============================================
+
+On the mended RTL all twelve runs pass (``signoff run --only design,bench``,
+rtl_simulation_s 27.6 s) and ``report_cycles`` stays 64,679. The CI run of
+8cec4f7's function group gave coverage 100% of lines and branches and
+mutants 90% overall and 95% in control.
+
+Not tested: the count of raised jobs in ``hop_scheduler``. With search
+control's counts alone, on scratch copies of the RTL, both new runs pass, so
+no run reaches the few cycles between a second job's raise and its arrival
+at search control in which that count matters.
+
+The layout, runs B3 and B4
+--------------------------
+
+B3 is ``make`` from synthesis in a build folder begun empty, at the pinned
+thread counts (six for OpenROAD, and twelve for the detailed router from
+c35ea9a on, whose result does not depend on the count). Its stage inputs
+are those of c35ea9a.
+
+=================  =====================================  =============================
+stage              B3                                     release 1.0's build
+=================  =====================================  =============================
+detailed place     slow setup +0.03 ns                    P14: +0.04 ns
+clock tree         slow setup +0.008 ns, hold +0.138 ns;  C5: +0.002 and +0.075 ns;
+                   fast +2.158 and +0.036 ns              +2.029 and +0.025 ns
+global route       no overflow; slow setup -0.775 ns,     G2: -0.425, -6.17, +0.035
+                   TNS -3.98; fast hold +0.038
+=================  =====================================  =============================
+
+Synthesis took 8 minutes, floorplan to detailed placement 14, the clock
+tree 14 and global route 35. The worst path at global route runs from
+``u_acc_r0.dout[44]``, a strip's output register whose Q drives 0.18 pF of
+wire at 1.1 ns slew (placement estimate), to
+``u_pair_product.result_overflow[1]``, one of the endpoints that needed
+useful skew in release 1.0's ECO; repair after global route had it at
+-0.230 ns before the hold repair and the final full route. The reset tree
+from ``u_reset_sync_core`` is a chain of seven buf_1 at fanout 7 to 8, 0.75
+ns of recovery slack.
+
+The CI run at 8cec4f7 then failed the four-state reset run on the placed
+netlist (``RESET-X FAIL: 571 of 674 samples unknown, first at 49.98 ns
+(clk, rst_n 1, ring_rst_n 0): scan_out``). ``scan_out[5]`` was
+``u_pair_product.old_select[1]``: it has a real reset, which was all that
+the stitch asked of a chain's last flop, but it loads ``bank_s``, which has
+none, in the first cycle after reset. The new placement had walked it to
+the end of chain 5. From a6d34c0 the stitch ends each chain on a quiet flop,
+one that the timer's constant propagation keeps at 0 from reset on with the
+inputs held low: its D is 0, or its clock gate is closed, while every quiet
+flop is 0. 1,663 of the 1,735 reset flops qualify, each chain finds one
+within 592 flops of its end, and on the same placement the reset run
+passed (``RESET-X PASS: 20 control bits known in 674 samples``). B3 was
+stopped in its first detailed-route pass (43,729 violations after
+iteration 0), since every stage from the stitch on changes.
+
+B4 is ``make`` from the stitch on, in the same folder, at a6d34c0:
+
+=================  =====================================
+stage              B4
+=================  =====================================
+detailed place     slow setup +0.03 ns
+clock tree         as B3: +0.008, +0.138; +2.158, +0.036
+global route       no overflow; slow setup -0.517 ns,
+                   TNS -2.05; fast hold +0.035
+=================  =====================================
+
+The repair after global route reached -0.235 ns (``hop_real[29]``, 5
+endpoints left) and the legalization and final full route took the worst
+path, now ``u_pwr_r1.dout[20]`` to ``u_mbist.fail_mask[10]``, to -0.517 ns,
+the same kind of loss as in B3. With no overflow, and TNS a third of G2's,
+detailed routing went ahead from this database, as it did from G2 in
+release 1.0's build.

@@ -28,6 +28,17 @@ documents only.
 `signoff/pending` is empty. Run record R13 gives both runs, the tapeout
 checklist and the exit criteria.
 
+Four RTL defects of release 1.0 are mended in 6d71375, each shown by a
+bench run that fails on release 1.0 and passes on the mended RTL (`jobs`
+and `occasions`, run record R16). Jobs beyond 48 pending were dropped while
+the group-end hold waited for them. A LEVEL_CTRL write that met an
+occasion's start was copied half old and half new. With two pending jobs on
+one block, the hold protected only the first. A pair that restarted a level
+whose new BLOCKS left its block out was dropped. **The mended design is not
+yet signed off.** Run B3 lays it out again from synthesis (run record R16),
+and until its `make signoff` passes, the figures below are those of release
+1.0's final database.
+
 Power, static IR drop and decap are now judged at the requirement's peak
 workload, each over a window of its run: the measured search while the next
 occasion is offered, and the three BIST passes (integration notes, section
@@ -35,7 +46,7 @@ Supply). S9 judged them at whole-run averages. The windows have not yet run
 on a final database, so the power, drop, decap need and peak current below
 are marked as not yet measured.
 
-The RTL is frozen. The floorplan is built round the data flow (run record
+The RTL is frozen but for those mends. The floorplan is built round the data flow (run record
 R7): the strip columns stand on the south edge with channels sized from
 their mouth nets, and one open band along the north edge holds every port.
 The design is placed, its clock tree built and routed, then repaired on its
@@ -47,7 +58,7 @@ database is E21's (run records R12 and R13).
 
 ## Targets and results
 
-Measured on the final database. **S9** is `make signoff
+Measured on the final database of release 1.0. **S9** is `make signoff
 SIGNOFF_ARGS=--record` at a9f25ca from a clean checkout: the sign-off run
 `signoff run signoff/solent_prd.toml`, the BIST run's power and IR, `make
 check-layout`, `check-scan`, `check-reset`, `density-report`, `spare-map`,
@@ -136,12 +147,17 @@ driving cells at its clock tree stage, made again in a clone of release
 1.0 (run record R14). B2 is the clean-checkout build that makes the
 final database again for those models, at 06b6181: global route, detailed
 route and ECO round 1 equal G2, D2 and E6 in their figures, and it was
-stopped as round 2 began (run record R15).
+stopped as round 2 began (run record R15). B3 and B4 lay out the mended RTL
+from synthesis (run record R16): B3, at c35ea9a, reached global route with
+-0.775 ns and was stopped in detailed routing when the four-state reset run
+failed on its placed netlist; B4, at a6d34c0, is made from the scan stitch on.
 
 ## RTL freeze
 
 The RTL is frozen at 74be4a4 for this pass. Later RTL changes need a reason
-from a report, a review finding or a failing test.
+from a report, a review finding or a failing test. The one change since,
+6d71375, mends four defects that the bench runs `jobs` and `occasions` show
+failing on release 1.0.
 
 On the routed design (G1), cells without fill and decap take 1,605,592 um2
 and the macros 987,090 um2, 2,592,682 um2 in all. 56% utilization at 1.5:1
@@ -324,9 +340,18 @@ when the content of their inputs changes.
   repeats every 42.7 hypotheses, so by reasoning the smooth metric has at most three
   maxima in that window; the other three would have to come from the
   twiddle table's rounding. None of the three is proved.
-- Weaknesses found along the way: the job queue drops a job when 48 are
-  queued; the configuration is copied at an occasion's start over two
-  cycles.
+- No bench run reaches the second half of the group-end hold's mend, the
+  count in `hop_scheduler` of jobs raised and not yet in search control.
+  A fault there needs the first job's last read of a shared block to fall
+  within the few cycles between a second job's raise and its arrival at
+  search control. On scratch copies, search control's counts alone made
+  both new runs pass. That half rests on reasoning and is not tested.
+- The `occasions` run sweeps a LEVEL_CTRL write over beat offsets 6 to 19
+  after the frame's B0 instead of 0 to 45, to save about 6 s of the
+  bench's time. At the fixed ring phase that the run sets, the write meets
+  the start pair at one offset (12 on both RTL versions in a full sweep),
+  and the run fails unless both the old and the new configuration appear
+  in the window.
 - The timing models of release 1.0 were written with the functional
   SDC's `set_driving_cell` (sg13g2_buf_4 on every input, the clock ports
   too), which `write_timing_model` counts into the clock tree delay and
