@@ -1110,6 +1110,12 @@ module solent_prd_tb;
 
   // One repetition on the given blocks, tones ascending in each symbol. Key 0 sends a silent occasion.
   task automatic send_occasion(logic [3:0] cell_id, logic [3:0] blocks, int unsigned key, int generation);
+    send_occasion_beats(cell_id, blocks, key, 0, 4 * 6 * 48 * 2, generation);
+  endtask
+
+  // Beats `first` to `stop` - 1 of that occasion, counted in the order sent.
+  task automatic send_occasion_beats(logic [3:0] cell_id, logic [3:0] blocks, int unsigned key, int first, int stop,
+                                     int generation);
     int unsigned index = 0;
     for (int group = 0; group < 4; group++)
       for (int symbol = 0; symbol < 6; symbol++)
@@ -1117,10 +1123,11 @@ module solent_prd_tb;
           for (int antenna = 0; antenna < 2; antenna++) begin
             if (!blocks[tone / 12])
               continue;
-            if (generation != stream_generation)
+            if (generation != stream_generation || index >= stop)
               return;
-            offer_beat({cell_id, 1'(antenna), 6'(tone), 1'b0, 1'(group == 0), 3'(symbol)},
-                       key == 0 ? 32'h0000_0000 : occasion_sample(key, index), generation);
+            if (index >= first)
+              offer_beat({cell_id, 1'(antenna), 6'(tone), 1'b0, 1'(group == 0), 3'(symbol)},
+                         key == 0 ? 32'h0000_0000 : occasion_sample(key, index), generation);
             index++;
           end
   endtask
@@ -1186,6 +1193,8 @@ module solent_prd_tb;
     full_queue();
     reset_both();
     shared_block();
+    reset_both();
+    raise_window();
     hold_limit = 0;
   endtask
 
@@ -1332,6 +1341,77 @@ module solent_prd_tb;
     if (error_count == errors_before)
       $display("%t  jobs: level 1 read block 1 before the next occasion wrote it (%0d words as the replay)", $realtime,
                expected_count);
+  endtask
+
+  // Cell 3 is set up as in the shared block, but level 1's job is raised close to the cycle at which level 0's job
+  // reads block 1's last preamble, about 70 cycles after its word of slot 20 is taken. A raised job reaches search
+  // control about 15 cycles after its raise, so each pass offers level 1's raising pair, the last of the occasion, one
+  // cycle later than the pass before, from 46 to 66 cycles after that word. The next occasion of level 0 then sends
+  // tone 12 alone, so that its first group end reaches the scheduler before level 1's job reaches search control.
+  localparam logic [3:0] WINDOW_CELL = 4'd3;
+  localparam int         WINDOW_RAISE_BEAT = 4 * 6 * 24 * 2 - 2;   // the pair of tone 35 at symbol 5 of group 3
+  localparam logic [5:0] WINDOW_SLOT = 6'd20;
+  localparam int         WINDOW_FIRST_WAIT = 46;
+  localparam int         WINDOW_LAST_WAIT = 66;
+
+  task automatic raise_window();
+    int unsigned keys [2];
+    int          errors_before;
+    int          generation;
+    int          reference;
+    errors_before = error_count;
+    case_name = "jobs raise window";
+    generation = stream_generation;
+    foreach (keys[index])
+      keys[index] = random_word() | 32'd1;
+
+    // level 0 on block 1 and level 1 on blocks 1 and 2, ETA 0
+    ring_write_checked({WINDOW_CELL, 4'd0}, 8'(random_word()), generation);
+    ring_write_checked({WINDOW_CELL, 4'd1}, 8'(random_below(2)), generation);
+    ring_write_checked({WINDOW_CELL, 4'd2}, 8'h02, generation);
+    ring_write_checked({WINDOW_CELL, 4'd5}, 8'd13, generation);
+    ring_write_checked({WINDOW_CELL, 4'd6}, 8'h06, generation);
+    ring_write_checked({WINDOW_CELL, 4'd9}, 8'd13, generation);
+
+    // replay, with the two jobs raised 24 beats apart and no occasion after them
+    start_recording();
+    send_occasion(WINDOW_CELL, 4'b0110, keys[0], generation);
+    wait_recorded(2);
+    recording = 1'b0;
+    reference = 0;
+    foreach (recorded[index])
+      if (recorded[index][63:49] == {2'b01, WINDOW_CELL, 2'd0, WINDOW_SLOT, 1'b0})
+        reference = index + 1;
+    if (reference == 0) begin
+      fail($sformatf("%s replay: no user of level 0 in slot %0d", case_name, WINDOW_SLOT));
+      return;
+    end
+
+    for (int wait_cycles = WINDOW_FIRST_WAIT; wait_cycles <= WINDOW_LAST_WAIT; wait_cycles++) begin
+      case_name = $sformatf("jobs raise window, wait %0d", wait_cycles);
+      taken_count = 0;
+      expected_count = 0;
+      expect_recorded_job(0);
+      expect_recorded_job(1);
+      send_occasion_beats(WINDOW_CELL, 4'b0110, keys[0], 0, WINDOW_RAISE_BEAT, generation);
+      wait_job_reports(reference);
+      idle_cycles(wait_cycles, generation);
+      send_occasion_beats(WINDOW_CELL, 4'b0110, keys[0], WINDOW_RAISE_BEAT, WINDOW_RAISE_BEAT + 2, generation);
+
+      // group 0 of the next occasion of level 0 on tone 12, which the next pass restarts
+      for (int symbol = 0; symbol < 6; symbol++)
+        for (int antenna = 0; antenna < 2; antenna++)
+          offer_beat({WINDOW_CELL, 1'(antenna), 6'd12, 1'b0, 1'b1, 3'(symbol)},
+                     occasion_sample(keys[1], 2 * symbol + antenna), generation);
+      if (generation == stream_generation)
+        wait_job_reports(expected_count);
+      if (generation != stream_generation || error_count != errors_before)
+        break;
+    end
+    repeat (QUIET_CYCLES) clock_step();
+    if (error_count == errors_before)
+      $display("%t  jobs: level 1 raised %0d to %0d cycles after level 0's slot %0d word read block 1 %s", $realtime,
+               WINDOW_FIRST_WAIT, WINDOW_LAST_WAIT, WINDOW_SLOT, "before the next occasion wrote it");
   endtask
 
   // OCCASION STARTS
