@@ -52,10 +52,25 @@ rtl_simulation_s 27.6 s) and ``report_cycles`` stays 64,679. The CI run of
 8cec4f7's function group gave coverage 100% of lines and branches and
 mutants 90% overall and 95% in control.
 
-Not tested: the count of raised jobs in ``hop_scheduler``. With search
-control's counts alone, on scratch copies of the RTL, both new runs pass, so
-no run reaches the few cycles between a second job's raise and its arrival
-at search control in which that count matters.
+The count of raised jobs in ``hop_scheduler`` matters only in the few
+cycles between a second job's raise and its arrival at search control. With
+search control's counts alone (release 1.0's ``hop_scheduler.sv`` in a
+scratch copy of the mended RTL), the two runs as first written passed. A
+third part of ``jobs`` (9040c85) sweeps the second job's raise over waits
+of 46 to 66 cycles after the first job's slot-20 word, with the next
+occasion's group end on the shared block one tone long:
+
+==================================  ===========================================
+RTL                                 ``jobs`` raise window
+==================================  ===========================================
+release 1.0                         fails at waits 46 to 63 (report 27 of 64
+                                    mismatch, at wait 46)
+mixed: release 1.0's scheduler      fails at waits 49 to 63 (report 38 of 63
+                                    mismatch, at wait 49)
+mended                              passes
+==================================  ===========================================
+
+The part adds about 1.7 s of simulator time.
 
 The layout, runs B3 and B4
 --------------------------

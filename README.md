@@ -340,12 +340,14 @@ when the content of their inputs changes.
   repeats every 42.7 hypotheses, so by reasoning the smooth metric has at most three
   maxima in that window; the other three would have to come from the
   twiddle table's rounding. None of the three is proved.
-- No bench run reaches the second half of the group-end hold's mend, the
-  count in `hop_scheduler` of jobs raised and not yet in search control.
-  A fault there needs the first job's last read of a shared block to fall
-  within the few cycles between a second job's raise and its arrival at
-  search control. On scratch copies, search control's counts alone made
-  both new runs pass. That half rests on reasoning and is not tested.
+- The `jobs` run reaches the count in `hop_scheduler` of jobs raised and
+  not yet in search control by sweeping the second job's raise over 21
+  cycles against the first job's reports, with 3 cycles to spare on each
+  side of the window in which a one-flag count fails. The window rests on
+  fixed pipeline delays (about 70 cycles from the slot-20 word to the first
+  job's last read, 15 to 16 from a raise to search control). A later change
+  of those delays could move the hazard out of the sweep, and nothing at
+  the ports would show it.
 - The `occasions` run sweeps a LEVEL_CTRL write over beat offsets 6 to 19
   after the frame's B0 instead of 0 to 45, to save about 6 s of the
   bench's time. At the fixed ring phase that the run sets, the write meets
