@@ -132,3 +132,32 @@ path, now ``u_pwr_r1.dout[20]`` to ``u_mbist.fail_mask[10]``, to -0.517 ns,
 the same kind of loss as in B3. With no overflow, and TNS a third of G2's,
 detailed routing went ahead from this database, as it did from G2 in
 release 1.0's build.
+
+B4's detailed route, from 14:23, with the router at twelve threads:
+
+- the first pass ended with 0 violations and 110 antenna nets (D2: 102);
+- diode round 1 put in 182 diodes, and its pass ended with 0 violations and
+  9 antenna nets;
+- diode round 2 put in 12 diodes, and its pass ended at 16:35 with 0
+  violations and 6 antenna nets;
+- the two jumper rounds left the 6 nets as they were (as in D2, where they
+  mended none of 9), and the database was written at 16:45, 2 hours 22
+  minutes after the stage began.
+
+=================  =====================================  ==============================
+figure             B4 detailed route                      D2
+=================  =====================================  ==============================
+router violations  0                                      0
+antenna nets       6 (``net41836``, ``net41830``,         9
+                   ``group_end[123]``, ``gs_dout[207]``,
+                   ``gs_dout[236]``, ``gs_dout[70]``)
+slow setup         -0.676 ns, TNS -3.78                   -0.993 ns, TNS -2.83
+hold               +0.014 ns slow, -0.030 ns fast (TNS    -0.155 ns slow
+                   -0.11)
+=================  =====================================  ==============================
+
+Left for B4: ECO rounds 1 to 8, fill and stream-out (about five
+hours in release 1.0's build), then ``make signoff`` (about two hours), which
+also runs the gate-level runs and the four-state reset run on the new final
+netlist and measures power, IR drop and decap over the two windows. Until
+then the mended design is not signed off.

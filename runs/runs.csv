@@ -72,3 +72,4 @@ b3g,2026-12-27,c35ea9a,global_route,-0.775,-3.98,0.038,0,,
 b4p,2026-12-27,a6d34c0,detail_place,0.03,0.00,,,,
 b4c,2026-12-27,a6d34c0,cts,0.008,0.00,0.036,,,
 b4g,2026-12-27,a6d34c0,global_route,-0.517,-2.05,0.035,0,,
+b4d,2026-12-27,a6d34c0,detail_route,-0.676,-3.78,-0.030,,0,

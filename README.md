@@ -150,7 +150,9 @@ route and ECO round 1 equal G2, D2 and E6 in their figures, and it was
 stopped as round 2 began (run record R15). B3 and B4 lay out the mended RTL
 from synthesis (run record R16): B3, at c35ea9a, reached global route with
 -0.775 ns and was stopped in detailed routing when the four-state reset run
-failed on its placed netlist; B4, at a6d34c0, is made from the scan stitch on.
+failed on its placed netlist; B4, at a6d34c0, is made from the scan stitch on
+and has reached detailed route (0 violations, 6 antenna nets, slow setup
+-0.676 ns), with the ECO rounds, fill and `make signoff` still to run.
 
 ## RTL freeze
 
