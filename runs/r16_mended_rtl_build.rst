@@ -156,6 +156,16 @@ hold               +0.014 ns slow, -0.030 ns fast (TNS    -0.155 ns slow
                    -0.11)
 =================  =====================================  ==============================
 
+On the routed SPEF (slow corner, capacitance times 1.12) 17 endpoints miss
+setup, led by ``u_group_combiner.write_word[1][4]`` (-0.68 ns),
+``previous[1][4]`` (-0.51 ns), ``u_pair_product.result_hop[63]`` (-0.36
+ns) and ``result_overflow[1]`` (-0.28 ns), with ``u_mbist.fail_mask`` and
+the BIST data inputs of ``u_gs_a1_r0`` near -0.2 ns. Hold misses by up to
+0.03 ns at fast are all scan-data (SCD) pins. The strip output registers'
+Q pins carry up to 0.39 pF against 0.30 pF, and strip inputs reach 0.61 ns
+of slew against 0.60 ns: the kinds that the ECO's sizing, strip-input
+buffers and hold repair took up in release 1.0's build.
+
 Left for B4: ECO rounds 1 to 8, fill and stream-out (about five
 hours in release 1.0's build), then ``make signoff`` (about two hours), which
 also runs the gate-level runs and the four-state reset run on the new final
