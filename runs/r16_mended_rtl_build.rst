@@ -166,6 +166,44 @@ Q pins carry up to 0.39 pF against 0.30 pF, and strip inputs reach 0.61 ns
 of slew against 0.60 ns: the kinds that the ECO's sizing, strip-input
 buffers and hold repair took up in release 1.0's build.
 
+Power over the windows, a probe on B4's routed database
+---------------------------------------------------------
+
+The power and IR checks ran on a copy of B4's detailed-route database, with
+the nets that share an instance's name renamed and ``global_connect`` run
+again (the stage's diodes had their supply pins on no net, and ir stopped on
+``the current of ANTENNA_418 ... cannot be counted``), each with its own
+configuration outside the repository that differs from the project's only
+in ``files.odb`` and the window. The database has no ECO cells and no fill,
+so these are estimates of the final figures:
+
+==============================  =========  ==========  ===========  ==========
+window                          power mW   clock mW    macros mW    IR drop
+==============================  =========  ==========  ===========  ==========
+workload, whole run             106.78     55.11       1.63         not run
+workload, the measured search   111.65     56.84       0.47         1.32% VDD
+BIST, the three passes          165.13     47.69       80.33        1.66% VSS
+==============================  =========  ==========  ===========  ==========
+
+The measured search draws 1.05 times the whole run. The BIST passes draw
+1.55 times the search, almost all of it in the twelve macros, which BIST
+reads or writes every cycle, against 0.34 accesses per cycle in the search.
+The estimate from RTL activity alone (at most 1.11 times BIST's whole run,
+about 114 mW) was far too low, because the macros' own power is large.
+
+The measured search passes ir (1.3217% on VDD and 1.3033% on VSS, against
+1.6). The BIST passes fail it::
+
+  fail drop/VSS: 1.6624 % (at most 1.6), 19.9 mV at clkbuf_5_7__f_clock_tap_west_0 (292.08, 147.809)
+  fail drop/VDD: 1.6294 % (at most 1.6), 19.6 mV at u_gs_a1_r2.u_macro (402.32, 108.355)
+
+Both worst points lie in the south-west, among the strips, the farthest
+corner from the taps, where BIST's macro current is drawn. The grid of
+release 1.0 therefore does not hold the mended design at BIST's peak, and
+a grid change must go into B4's layout before the final database is made,
+from the power grid stage on. The decap rule at 165 mW needs about 4,100 pF
+against the 4,830 pF that S9's database holds.
+
 Left for B4: ECO rounds 1 to 8, fill and stream-out (about five
 hours in release 1.0's build), then ``make signoff`` (about two hours), which
 also runs the gate-level runs and the four-state reset run on the new final

@@ -350,6 +350,13 @@ when the content of their inputs changes.
   job's last read, 15 to 16 from a raise to search control). A later change
   of those delays could move the hazard out of the sweep, and nothing at
   the ports would show it.
+- Power over the windows, probed on B4's detailed-route database (before
+  the ECO and fill, run record R16): the measured search draws 111.65 mW
+  and its drop is 1.32%, but the three BIST passes draw 165.13 mW, 80 mW
+  of it in the macros, and their drop is 1.63% on VDD and 1.66% on VSS,
+  over the 1.6% limit, in the south-west among the strips. The present
+  grid cannot take BIST's peak, so B4 needs a grid change from the power
+  grid stage on before its final database is made.
 - The `occasions` run sweeps a LEVEL_CTRL write over beat offsets 6 to 19
   after the frame's B0 instead of 0 to 45, to save about 6 s of the
   bench's time. At the fixed ring phase that the run sets, the write meets
