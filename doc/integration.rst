@@ -306,6 +306,12 @@ supply at the taps:
      - not yet measured
      - none yet
 
+A probe on the mended design's routed database before its ECO and fill
+(run B4, run record R16) gives 111.65 mW and a drop of 1.32% for the
+measured search, and 165.13 mW and 1.66% for the BIST passes, which is over
+the block's limit. These are estimates, and the grid is to change before
+the final database is made.
+
 The block's share of the chip's 2%, and the drop left to the chip's grid
 between its supply and the taps at 1.25 times the peak power, follow from
 the last row and are not yet measured. The peak supply current of the block
