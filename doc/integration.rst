@@ -260,9 +260,10 @@ Supply
 There is no ring. VDD and VSS each enter at five taps on TopMetal2, one in
 each quarter of the core and one at its centre (coordinates in the supply
 tap table above). Each tap is a 10 um piece of one of the block's own
-TopMetal2 straps. Inside the block the grid is Metal1 rails, TopMetal1 and
-TopMetal2 straps 2.2 um wide at a pitch of 75.6 um for each rail, and Metal5
-straps over the strips.
+TopMetal2 straps, over the strap's full width. Inside the block the grid is
+Metal1 rails, TopMetal1 straps 2.2 um wide and TopMetal2 straps 8 um wide,
+each at a pitch of 75.6 um for each rail, and Metal5 straps over the
+strips.
 
 The requirement allows a static drop of 2% per rail at 1.25 times the peak
 workload's power, and in a chip of two levels the two drops add. The block's
@@ -307,10 +308,9 @@ supply at the taps:
      - none yet
 
 A probe on the mended design's routed database before its ECO and fill
-(run B4, run record R16) gives 111.65 mW and a drop of 1.32% for the
-measured search, and 165.13 mW and 1.66% for the BIST passes, which is over
-the block's limit. These are estimates, and the grid is to change before
-the final database is made.
+(run B4, run record R16), with the fill stage's 8 um TopMetal2 straps,
+gives 111.66 mW and a drop of 0.62% for the measured search, and 165.14 mW
+and 0.68% for the BIST passes. These are estimates, not the final figures.
 
 The block's share of the chip's 2%, and the drop left to the chip's grid
 between its supply and the taps at 1.25 times the peak power, follow from

@@ -113,7 +113,7 @@ $(eval $(call eco_diode_round,8,eco7/eco_route.odb,eco7/eco.odb eco6/eco.odb eco
 finish: $(FLOW_DIR)/final.odb
 
 $(FLOW_DIR)/stamps/fill.sum: $(FLOW_DIR)/stamps/eco_switch FORCE
-	@scripts/stamp.sh $@ flow/fill.tcl flow/parasitics.tcl flow/load.tcl flow/layer_rc.tcl flow/config.mk $(SDC_FILE) $(FLOW_SDC) $<
+	@scripts/stamp.sh $@ flow/fill.tcl flow/top_grid.tcl flow/pdn.tcl flow/parasitics.tcl flow/load.tcl flow/layer_rc.tcl flow/config.mk $(SDC_FILE) $(FLOW_SDC) $<
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/stamps/fill.sum $(ROUTED_ODB)
 	mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports

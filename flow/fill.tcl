@@ -11,6 +11,10 @@ set reports $::env(FLOW_DIR)/reports
 source flow/parasitics.tcl
 rename_instance_nets
 
+# TOPMETAL2 STRAPS
+# Widened to their final width before the metal fill (flow/top_grid.tcl).
+source flow/top_grid.tcl
+
 # FILL CELLS
 # Plain fill only. Decap cells placed after routing break Metal1 spacing to
 # the wires, so all decap went in before detailed routing.

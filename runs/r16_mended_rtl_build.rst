@@ -200,9 +200,62 @@ The measured search passes ir (1.3217% on VDD and 1.3033% on VSS, against
 Both worst points lie in the south-west, among the strips, the farthest
 corner from the taps, where BIST's macro current is drawn. The grid of
 release 1.0 therefore does not hold the mended design at BIST's peak, and
-a grid change must go into B4's layout before the final database is made,
-from the power grid stage on. The decap rule at 165 mW needs about 4,100 pF
+a grid change must go into B4's layout before the final database is made. The decap rule at 165 mW needs about 4,100 pF
 against the 4,830 pF that S9's database holds.
+
+TopMetal2 straps widened at the fill stage
+------------------------------------------
+
+The drop map of the BIST probe (``VDD.voltage.csv`` and ``VSS.voltage.csv``
+of its ir check, binned at the strap pitch) puts 14.4 mV of drop on the
+cells next to the taps and 19.5 mV in the farthest corner, so three
+quarters of the drop is spent near the taps and not across the block. The
+power grid stage draws the TopMetal2 straps 2.2 um wide, and each meets a
+TopMetal1 strap of its rail in a 2.2 by 2.2 um square that holds one
+TopVia2 cut (2.2 ohm in the sign-off deck). Each tap's 27 mA spreads along
+one such strap (0.0145 ohm per square) and down through those single cuts.
+
+TopMetal2 carries no signal and lies above the top routing layer (Metal5),
+and TopVia2 lands only on TopMetal1 straps. So a wider TopMetal2 strap
+changes no route, cell or parasitic, and the change can go into the fill
+stage, on the routed database, without placing and routing the block again.
+``flow/top_grid.tcl`` does this: it takes the grid up with ``pdngen
+-ripup`` and draws it again from the power grid stage's own definition,
+read from ``flow/pdn.tcl``, with the TopMetal2 width set to 8 um. It then
+draws the tap pins again over the wider straps, because ``pdngen -ripup``
+removes the supply ports with the grid. It checks that every supply shape
+below TopMetal1 comes back unchanged, and that each TopMetal1 strap keeps its
+place and its length or gains length. The 17 VSS TopMetal1 straps reach
+2.9 um further south, to the lower edge of the wider southmost TopMetal2
+strap. On B4's routed database the step keeps 80,018 shapes below
+TopMetal1, lengthens those 17 straps and draws 1,610 TopVia2 arrays, one at
+every crossing of a rail's TopMetal1 and TopMetal2 straps.
+
+- Its first run stopped on the 17 lengthened straps. The check then allowed
+  a TopMetal1 strap to grow, and nothing else.
+- ``make check-top-grid`` runs the step on the power grid stage's database
+  and passes. ``make check-top-grid-bad`` removes one Metal5 strap of VDD
+  first, and the step fails with ``FAIL: top_grid: the supply shapes below
+  TopMetal1 changed (0 lost, 1 added)``. Both run in CI.
+
+The same probe as above, on B4's routed database with the renamed nets,
+``global_connect`` and the step applied (no ECO cells, no fill):
+
+==============================  =========  ============  ============
+window                          power mW   drop VDD      drop VSS
+==============================  =========  ============  ============
+workload, the measured search   111.66     0.62%         0.57%
+BIST, the three passes          165.14     0.67%         0.68%
+==============================  =========  ============  ============
+
+Against 1.6% both pass, with a worst drop of 8.1 mV. The same solver on the
+2.2 um grid, drawn again in the checker's process from the power grid
+stage's definition, gave the 1.6294% of the first probe, so taking the grid
+up and drawing it again changes nothing else. Three trial runs, with straps
+of 5 or 8 um drawn in the checker's process, gave 0.13% to 0.24%. They are
+discarded: ``pdngen -ripup`` had removed the supply ports there, and the
+solver fed the grid from its default bump pattern (``PSM-0073``), not from
+the taps.
 
 Left for B4: ECO rounds 1 to 8, fill and stream-out (about five
 hours in release 1.0's build), then ``make signoff`` (about two hours), which

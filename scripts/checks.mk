@@ -16,6 +16,7 @@ expect_fail = ! $(1) 2>&1 | tee $(CHECK_WORK)/$(2).log && grep -q '^FAIL:' $(CHE
 	&& grep -q '$(3)' $(CHECK_WORK)/$(2).log
 
 .PHONY: check-layout check-utilization check-clock-tree check-taps check-decap check-spares
+.PHONY: check-top-grid check-top-grid-bad
 .PHONY: check-layout-bad check-utilization-bad check-clock-tree-bad check-taps-bad check-decap-bad check-spares-bad
 
 check-utilization:
@@ -147,6 +148,32 @@ check-decap-bad: | $(CHECK_WORK)
 	$(call expect_fail,$(call decap_check,$(CHECK_WORK)/decap_bad.odb,$(CHECK_WORK)/workload_power.json,$(CHECK_WORK)/bist_power.json),decap_bad,^FAIL: placed decap 0 pF)
 	$(call expect_fail,$(call decap_check,$(LAYOUT_DB),$(CHECK_WORK)/no_power.json,$(CHECK_WORK)/bist_power.json),decap_no_workload,no_power.json is missing)
 	$(call expect_fail,$(call decap_check,$(LAYOUT_DB),$(CHECK_WORK)/workload_power.json,$(CHECK_WORK)/no_power.json),decap_no_bist,no_power.json is missing)
+
+# The fill stage's TopMetal2 step on the power grid stage's database, and,
+# expected to fail, on a copy with one Metal5 strap of VDD removed: the step
+# draws the strap again, and its check must see the change.
+TOP_GRID_DB ?= $(FLOW_DIR)/pdn.odb
+
+define METAL5_STRAP_REMOVED
+import odb, sys
+db = odb.dbDatabase.create()
+odb.read_db(db, sys.argv[1])
+block = db.getChip().getBlock()
+strap = next(box for wire in block.findNet("VDD").getSWires() for box in wire.getWires()
+             if not box.isVia() and box.getTechLayer().getName() == "Metal5")
+print(f"VDD Metal5 strap at ({strap.xMin()}, {strap.yMin()}) removed")
+odb.dbSBox.destroy(strap)
+odb.write_db(db, sys.argv[2])
+endef
+export METAL5_STRAP_REMOVED
+
+check-top-grid:
+	CHECK_DB=$(TOP_GRID_DB) $(CHECK_OPENROAD) scripts/check_top_grid.tcl
+
+check-top-grid-bad: | $(CHECK_WORK)
+	printf '%s\n' "$$METAL5_STRAP_REMOVED" > $(CHECK_WORK)/metal5_strap_removed.py
+	$(CHECK_OPENROAD) -python $(CHECK_WORK)/metal5_strap_removed.py $(TOP_GRID_DB) $(CHECK_WORK)/top_grid_bad.odb
+	$(call expect_fail,CHECK_DB=$(CHECK_WORK)/top_grid_bad.odb $(CHECK_OPENROAD) scripts/check_top_grid.tcl,top_grid_bad,supply shapes below TopMetal1 changed (0 lost, 1 added))
 
 # Expected to fail: the spare group nearest the core centre is removed.
 check-spares-bad: | $(CHECK_WORK)

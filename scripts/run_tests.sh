@@ -58,6 +58,10 @@ signoff_step ci_early --early "$FLOW_DIR/scan_stitch.odb"
 step floorplan env CHECK_DB="$FLOW_DIR/scan_stitch.odb" FLOW_DIR="$FLOW_DIR" make -o "$FLOW_DIR/detail_place.odb" check-floorplan
 expect_failure floorplan_bad env CHECK_DB="$FLOW_DIR/scan_stitch.odb" FLOW_DIR="$FLOW_DIR" make -o "$FLOW_DIR/detail_place.odb" check-floorplan-bad
 
+# THE FILL STAGE'S TOPMETAL2 STEP ON THE POWER GRID STAGE'S DATABASE
+step top_grid make FLOW_DIR="$FLOW_DIR" TOP_GRID_DB="$FLOW_DIR/pdn.odb" check-top-grid
+step top_grid_bad make FLOW_DIR="$FLOW_DIR" TOP_GRID_DB="$FLOW_DIR/pdn.odb" check-top-grid-bad
+
 # SCAN SHIFT AND FOUR-STATE RESET ON THE STITCHED NETLIST
 step scan make FLOW_DIR="$FLOW_DIR" SCAN_DB="$FLOW_DIR/scan_stitch.odb" SCAN_DIR=build/scan check-scan
 step scan_bad make FLOW_DIR="$FLOW_DIR" SCAN_DB="$FLOW_DIR/scan_stitch.odb" SCAN_DIR=build/scan check-scan-bad

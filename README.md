@@ -197,11 +197,11 @@ runs the model tests.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command of CI: model tests, sign-off of lock, design, bench, mutants and coverage, the flow through global placement, the early sign-off, the floorplan check, the scan shift and the four-state reset run |
+| `make test` | the test command of CI: model tests, sign-off of lock, design, bench, mutants and coverage, the flow through global placement, the early sign-off, the floorplan check, the fill stage's TopMetal2 step on the power grid stage's database, the scan shift and the four-state reset run |
 | `python3 model/gen_cases.py` | regenerates every test case |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each saving its database in `build/flow/` |
 | `make cts`, `make route`, `make eco`, `make finish`, `make gds` | the later stages; `make eco` repairs on routed parasitics and routes again ahead of fill, and `ECO=0` leaves it out |
-| `make check-layout`, `make check-scan`, `make check-reset` | the project's own checks (each with a `-bad` target) |
+| `make check-layout`, `make check-scan`, `make check-reset`, `make check-top-grid` | the project's own checks (each with a `-bad` target) |
 | `make density-report` | global and per-window density of each layer on the streamed GDS, from the kit's density deck, against the kit's limits (with a `-bad` target) |
 | `make signoff` | the full sign-off run, the BIST run's power and IR, the project's checks, the density figures, the spare-cell map, the views with their read-back checks and the layout picture |
 | `make views`, `make check-views` | the hand-off views from the final database and their read-back (bad inputs: `check-views-bad`, `views-model-bad`) |
@@ -351,12 +351,15 @@ when the content of their inputs changes.
   of those delays could move the hazard out of the sweep, and nothing at
   the ports would show it.
 - Power over the windows, probed on B4's detailed-route database (before
-  the ECO and fill, run record R16): the measured search draws 111.65 mW
-  and its drop is 1.32%, but the three BIST passes draw 165.13 mW, 80 mW
-  of it in the macros, and their drop is 1.63% on VDD and 1.66% on VSS,
-  over the 1.6% limit, in the south-west among the strips. The present
-  grid cannot take BIST's peak, so B4 needs a grid change from the power
-  grid stage on before its final database is made.
+  the ECO and fill, run record R16): the three BIST passes draw 165.13 mW,
+  80 mW of it in the macros, and on the power grid stage's 2.2 um
+  TopMetal2 straps their drop was 1.63% on VDD and 1.66% on VSS, over the
+  1.6% limit. The fill stage now widens the TopMetal2 straps to 8 um
+  (`flow/top_grid.tcl`, checked by `make check-top-grid` and
+  `check-top-grid-bad`), and the same probe with that step gives 0.67% and
+  0.68% for BIST and 0.62% and 0.57% for the measured search. These are
+  estimates on a database without the ECO cells and fill; the final figures
+  come from `make signoff` on B4's final database, not yet run.
 - The `occasions` run sweeps a LEVEL_CTRL write over beat offsets 6 to 19
   after the frame's B0 instead of 0 to 45, to save about 6 s of the
   bench's time. At the fixed ring phase that the run sets, the write meets
