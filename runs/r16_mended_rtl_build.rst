@@ -257,8 +257,32 @@ discarded: ``pdngen -ripup`` had removed the supply ports there, and the
 solver fed the grid from its default bump pattern (``PSM-0073``), not from
 the taps.
 
-Left for B4: ECO rounds 1 to 8, fill and stream-out (about five
-hours in release 1.0's build), then ``make signoff`` (about two hours), which
-also runs the gate-level runs and the four-state reset run on the new final
-netlist and measures power, IR drop and decap over the two windows. Until
-then the mended design is not signed off.
+ECO rounds on B4
+----------------
+
+The rounds run on B4's detailed-route database with the stage inputs of
+a6d34c0 (commit 49e7504 checked out; runs.csv rows b4e1 and on). Figures are
+the flow's own, on the extracted parasitics of each round's routed database
+(slow corner with capacitance times 1.12, fast times 0.88):
+
+=====  ==========================================  ==================  ==================  ========
+round  edits                                       slow setup          hold (slow, fast)   time
+=====  ==========================================  ==================  ==================  ========
+1      11 up-sized, 2 pin swaps, 2 hold buffers;   +0.026 ns, TNS 0    +0.146, +0.014 ns   65 min
+       2,384 nets routed again, 0 violations
+2      4 up-sized, 1 strip input buffer; 75        -0.189 ns, TNS      +0.149, +0.041 ns   68 min
+       diodes on the 37 nets over the antenna       -1.68
+       ratio; 746 nets routed again
+=====  ==========================================  ==================  ==================  ========
+
+Round 2's worst path is the reset's recovery into
+``u_hop_scheduler.cell_sets[15].level_sets[1].state[11]``, through seven
+``sg13g2_buf_1`` placement buffers of 0.45 to 0.55 ns each, which the route
+and the diodes of round 2 lengthened and loaded. Round 4 repairs setup again
+on round 3's routed database. 14 nets are over the antenna ratio after round
+2, and round 3 puts 24 diodes on them.
+
+Left for B4: ECO rounds 3 to 8, fill and stream-out, then ``make signoff``
+(about two hours), which also runs the gate-level runs and the four-state
+reset run on the new final netlist and measures power, IR drop and decap
+over the two windows. Until then the mended design is not signed off.

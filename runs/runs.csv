@@ -73,3 +73,5 @@ b4p,2026-12-27,a6d34c0,detail_place,0.03,0.00,,,,
 b4c,2026-12-27,a6d34c0,cts,0.008,0.00,0.036,,,
 b4g,2026-12-27,a6d34c0,global_route,-0.517,-2.05,0.035,0,,
 b4d,2026-12-27,a6d34c0,detail_route,-0.676,-3.78,-0.030,,0,
+b4e1,2026-12-27,49e7504,eco_round_1,0.026,0.00,0.014,,0,
+b4e2,2026-12-27,49e7504,eco_round_2,-0.189,-1.68,0.041,,0,
