@@ -261,28 +261,47 @@ ECO rounds on B4
 ----------------
 
 The rounds run on B4's detailed-route database with the stage inputs of
-a6d34c0 (commit 49e7504 checked out; runs.csv rows b4e1 and on). Figures are
+a6d34c0 (started at commit 49e7504; the ECO's scripts are unchanged since;
+runs.csv rows b4e1 and on). Figures are
 the flow's own, on the extracted parasitics of each round's routed database
-(slow corner with capacitance times 1.12, fast times 0.88):
+(slow corner with capacitance times 1.12, fast times 0.88). A round's time
+runs from the end of the round before (round 1 from the ECO's start):
 
 =====  ==========================================  ==================  ==================  ========
 round  edits                                       slow setup          hold (slow, fast)   time
 =====  ==========================================  ==================  ==================  ========
 1      11 up-sized, 2 pin swaps, 2 hold buffers;   +0.026 ns, TNS 0    +0.146, +0.014 ns   65 min
        2,384 nets routed again, 0 violations
-2      4 up-sized, 1 strip input buffer; 75        -0.189 ns, TNS      +0.149, +0.041 ns   68 min
+2      4 up-sized, 1 strip input buffer; 75        -0.189 ns, TNS      +0.149, +0.041 ns   72 min
        diodes on the 37 nets over the antenna       -1.68
        ratio; 746 nets routed again
+3      24 diodes on 14 nets; 171 nets routed        -0.197 ns, TNS      +0.149, +0.041 ns   27 min
+                                                    -1.71
+4      2 up-sized, 13 drivers sized for slew and    +0.023 ns, TNS 0    +0.149, +0.050 ns   32 min
+       load, 2 strip input buffers, 9 hold
+       buffers; 4 diodes; 327 nets routed
+5      13 diodes on 8 nets; 84 nets routed          +0.081 ns, TNS 0    +0.149, +0.050 ns   16 min
+6      33 drivers sized for strip input slew, 5     +0.121 ns, TNS 0    +0.149, +0.050 ns   57 min
+       strip input buffers, 2 up-sized; 9
+       diodes on 3 nets; 499 nets routed
+7      16 diodes on 10 nets; 120 nets routed        +0.121 ns, TNS 0    +0.149, +0.050 ns   47 min
 =====  ==========================================  ==================  ==================  ========
+
+Every round's route ended with 0 router violations but round 6's, which
+left one Metal2 short between ``net41804`` and ``_121139_`` at (801.5,
+617.7); round 7's route ended with none.
 
 Round 2's worst path is the reset's recovery into
 ``u_hop_scheduler.cell_sets[15].level_sets[1].state[11]``, through seven
 ``sg13g2_buf_1`` placement buffers of 0.45 to 0.55 ns each, which the route
 and the diodes of round 2 lengthened and loaded. Round 4 repairs setup again
-on round 3's routed database. 14 nets are over the antenna ratio after round
-2, and round 3 puts 24 diodes on them.
+on round 3's routed database, and it and round 6 bring slow setup back to
++0.023 and +0.121 ns. Each round's route leaves a few nets over the antenna
+ratio (14, 4, 8, 3, 10 and 4 after rounds 2 to 7), and the next round
+takes them up with diodes. Round 8 puts 7 diodes on the 4 nets that round 7
+left.
 
-Left for B4: ECO rounds 3 to 8, fill and stream-out, then ``make signoff``
+Left for B4: ECO round 8, fill and stream-out, then ``make signoff``
 (about two hours), which also runs the gate-level runs and the four-state
 reset run on the new final netlist and measures power, IR drop and decap
 over the two windows. Until then the mended design is not signed off.

@@ -75,3 +75,8 @@ b4g,2026-12-27,a6d34c0,global_route,-0.517,-2.05,0.035,0,,
 b4d,2026-12-27,a6d34c0,detail_route,-0.676,-3.78,-0.030,,0,
 b4e1,2026-12-27,49e7504,eco_round_1,0.026,0.00,0.014,,0,
 b4e2,2026-12-27,49e7504,eco_round_2,-0.189,-1.68,0.041,,0,
+b4e3,2026-12-27,49e7504,eco_round_3,-0.197,-1.71,0.041,,0,
+b4e4,2026-12-27,49e7504,eco_round_4,0.023,0.00,0.050,,0,
+b4e5,2026-12-27,49e7504,eco_round_5,0.081,0.00,0.050,,0,
+b4e6,2026-12-27,49e7504,eco_round_6,0.121,0.00,0.050,,1,
+b4e7,2026-12-27,49e7504,eco_round_7,0.121,0.00,0.050,,0,
