@@ -285,6 +285,8 @@ round  edits                                       slow setup          hold (slo
        strip input buffers, 2 up-sized; 9
        diodes on 3 nets; 499 nets routed
 7      16 diodes on 10 nets; 120 nets routed        +0.121 ns, TNS 0    +0.149, +0.050 ns   47 min
+8      7 diodes on 4 nets; routed with no wire      +0.121 ns, TNS 0    +0.149, +0.050 ns   16 min
+       taken up before its first pass
 =====  ==========================================  ==================  ==================  ========
 
 Every round's route ended with 0 router violations but round 6's, which
@@ -301,7 +303,7 @@ ratio (14, 4, 8, 3, 10 and 4 after rounds 2 to 7), and the next round
 takes them up with diodes. Round 8 puts 7 diodes on the 4 nets that round 7
 left.
 
-Left for B4: ECO round 8, fill and stream-out, then ``make signoff``
+Left for B4: the antenna net that round 8 left, fill and stream-out, then ``make signoff``
 (about two hours), which also runs the gate-level runs and the four-state
 reset run on the new final netlist and measures power, IR drop and decap
 over the two windows. Until then the mended design is not signed off.

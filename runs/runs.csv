@@ -80,3 +80,4 @@ b4e4,2026-12-27,49e7504,eco_round_4,0.023,0.00,0.050,,0,
 b4e5,2026-12-27,49e7504,eco_round_5,0.081,0.00,0.050,,0,
 b4e6,2026-12-27,49e7504,eco_round_6,0.121,0.00,0.050,,1,
 b4e7,2026-12-27,49e7504,eco_round_7,0.121,0.00,0.050,,0,
+b4e8,2026-12-27,49e7504,eco_round_8,0.121,0.00,0.050,,0,

@@ -35,9 +35,11 @@ the group-end hold waited for them. A LEVEL_CTRL write that met an
 occasion's start was copied half old and half new. With two pending jobs on
 one block, the hold protected only the first. A pair that restarted a level
 whose new BLOCKS left its block out was dropped. **The mended design is not
-yet signed off.** Run B3 lays it out again from synthesis (run record R16),
-and until its `make signoff` passes, the figures below are those of release
-1.0's final database.
+yet signed off.** Run B4 lays it out again (run record R16); it has been
+through detailed routing and the eight ECO rounds, which leave one net over
+the antenna ratio, and its fill, stream-out and `make signoff` are still to
+run. Until that run passes, the figures below
+are those of release 1.0's final database.
 
 Power, static IR drop and decap are now judged at the requirement's peak
 workload, each over a window of its run: the measured search while the next
