@@ -31,12 +31,12 @@ export ECO_DIODE_ROUNDS
 # copies the round before. Round 6 sizes, and delays the clocks of the
 # endpoints that sizing leaves short, on the extraction of round 5's routed
 # database (flow/eco_size.tcl, run record R11) in place of the edits of
-# flow/eco.tcl, and adds diodes; rounds 7 and 8 are diodes alone. Round 8's
-# route takes up no wire over its diodes before its first pass, only what
-# that pass runs into: a wire taken up and routed again from its old guides
-# can break the antenna ratio anew (run record R12). Each round has a folder
-# of its own.
-ECO_ROUNDS ?= 8
+# flow/eco.tcl, and adds diodes; rounds 7 to 9 are diodes alone. The routes
+# of rounds 8 and 9 take up no wire over their diodes before the first pass,
+# only what that pass runs into: a wire taken up and routed again from its
+# old guides can break the antenna ratio anew (run record R12). Each round
+# has a folder of its own.
+ECO_ROUNDS ?= 9
 ECO_ROUTED = $(if $(filter 1,$(ECO_ROUNDS)),eco_route.odb,eco$(ECO_ROUNDS)/eco_route.odb)
 export ECO_ROUTED
 ROUTED_ODB = $(if $(filter 1,$(ECO)),$(FLOW_DIR)/$(ECO_ROUTED),$(FLOW_DIR)/detail_route.odb)
@@ -108,6 +108,7 @@ $(eval $(call eco_diode_round,5,eco4/eco_route.odb,eco4/eco.odb eco3/eco.odb eco
 $(eval $(call eco_edit_round,6,eco5/eco_route.odb,eco5/eco.odb eco4/eco.odb eco3/eco.odb eco2/eco.odb eco.odb,eco_size))
 $(eval $(call eco_diode_round,7,eco6/eco_route.odb,eco6/eco.odb eco5/eco.odb eco4/eco.odb eco3/eco.odb eco2/eco.odb eco.odb))
 $(eval $(call eco_diode_round,8,eco7/eco_route.odb,eco7/eco.odb eco6/eco.odb eco5/eco.odb eco4/eco.odb eco3/eco.odb eco2/eco.odb eco.odb,none))
+$(eval $(call eco_diode_round,9,eco8/eco_route.odb,eco8/eco.odb eco7/eco.odb eco6/eco.odb eco5/eco.odb eco4/eco.odb eco3/eco.odb eco2/eco.odb eco.odb,none))
 
 # FILL
 finish: $(FLOW_DIR)/final.odb
