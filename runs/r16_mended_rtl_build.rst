@@ -287,6 +287,7 @@ round  edits                                       slow setup          hold (slo
 7      16 diodes on 10 nets; 120 nets routed        +0.121 ns, TNS 0    +0.149, +0.050 ns   47 min
 8      7 diodes on 4 nets; routed with no wire      +0.121 ns, TNS 0    +0.149, +0.050 ns   16 min
        taken up before its first pass
+9      2 diodes on 1 net; routed as round 8         +0.121 ns, TNS 0    +0.149, +0.050 ns   22 min
 =====  ==========================================  ==================  ==================  ========
 
 Every round's route ended with 0 router violations but round 6's, which
@@ -301,9 +302,28 @@ on round 3's routed database, and it and round 6 bring slow setup back to
 +0.023 and +0.121 ns. Each round's route leaves a few nets over the antenna
 ratio (14, 4, 8, 3, 10 and 4 after rounds 2 to 7), and the next round
 takes them up with diodes. Round 8 puts 7 diodes on the 4 nets that round 7
-left.
+left, and its route leaves one over the ratio, ``net41719``: 370.2 on
+Metal4 against 200, at ``A_DIN[34]`` of ``u_gs_a1_r0``.
 
-Left for B4: the antenna net that round 8 left, fill and stream-out, then ``make signoff``
+That net is one ``sg13g2_buf_16`` (``place41720``) driving ``A_DIN[34]`` of
+the three SRAMs ``u_gs_a1_r0`` to ``u_gs_a1_r2``, whose pins stand about
+375 um apart in one column, and a mux. Rounds 6, 7 and 8 each put diodes
+on it and routed it again in whole, and each route left another of its
+inputs over the ratio. After round 8, diodes stood within 25 um of r1's and
+r2's pins and 56 um of the mux's, and none near r0's. Round 9 (commit
+c13a8b0, ``ECO_ROUNDS ?= 9``) is a further round of diodes alone, routed
+as round 8. It puts 2 diodes within 20 um of r0's pin and routes 10 nets
+(the net and 9 that hold no guides). Its route
+ends with 0 violations and its antenna report is empty::
+
+  ECO diodes: 1 nets over the antenna ratio before the round
+  [INFO GRT-0015] Inserted 2 diodes.
+  ECO: 101931 nets keep their wires, 10 to route, 0 congested guides
+  ECO: pass 1 ends with 0 routing violations on 0 nets
+  slow: setup WNS 0.121 ns, TNS 0.00 ns, hold WNS 0.149 ns, hold TNS 0.00 ns
+  fast: setup WNS 2.182 ns, TNS 0.00 ns, hold WNS 0.050 ns, hold TNS 0.00 ns
+
+Left for B4: fill and stream-out, then ``make signoff``
 (about two hours), which also runs the gate-level runs and the four-state
 reset run on the new final netlist and measures power, IR drop and decap
 over the two windows. Until then the mended design is not signed off.

@@ -81,3 +81,4 @@ b4e5,2026-12-27,49e7504,eco_round_5,0.081,0.00,0.050,,0,
 b4e6,2026-12-27,49e7504,eco_round_6,0.121,0.00,0.050,,1,
 b4e7,2026-12-27,49e7504,eco_round_7,0.121,0.00,0.050,,0,
 b4e8,2026-12-27,49e7504,eco_round_8,0.121,0.00,0.050,,0,
+b4e9,2026-12-28,c13a8b0,eco_round_9,0.121,0.00,0.050,,0,
