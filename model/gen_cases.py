@@ -1,4 +1,5 @@
 import cmath
+import copy
 import math
 import random
 import sys
@@ -483,6 +484,39 @@ def errors():
 
 # RANDOM
 
+def block_candidates(detector, cell, block):
+    """2 M and P of every user that the search of the block can report."""
+    found = []
+    for slot in range(12 * block, 12 * block + 12):
+        power = detector.power_words[(cell, slot)][1]
+        values = model.metric(detector.hop_words[(cell, slot)])
+        found += [(2 * values[k], power) for k in model.pick_users(values) if values[k] > 0 and power > 0]
+    return found
+
+
+def reports_at(eta, found):
+    return [twice_metric >= eta * power for twice_metric, power in found]
+
+
+def sharp_eta(found, bit=2):
+    """An ETA with the bit set, just above one user's 2 M / P, so that clearing the bit reports that user.
+
+    Among these the one where inverting the most ETA bits changes a report is taken."""
+    best = None
+    for twice_metric, power in found:
+        above = twice_metric // power + 1
+        for eta in range(above, min(above + 4, 4096)):
+            if not eta >> bit & 1:
+                continue
+            base = reports_at(eta, found)
+            changed = sum(reports_at(eta ^ 1 << index, found) != base for index in range(12))
+            if best is None or changed > best[0]:
+                best = (changed, eta)
+    if best is None:
+        raise model.ModelError(f"no ETA with bit {bit} set lies within {1 << bit} above a user's 2 M / P")
+    return best[1]
+
+
 def random_case():
     rng = random.Random(7)
     case = Case("random")
@@ -542,20 +576,40 @@ def random_case():
 
     # every cell and level once, symbols 0 and 1 sent twice in group 2
     occasions = []
+    seeds = {}
+    shifts = {}
     for cell in range(16):
-        seed = rng.randrange(512)
-        levels = {level: (1 << (level + cell) % 4, 0, rng.randrange(400, 1200), rng.randrange(9, 12))
-                  for level in range(3)}
-        case.configure(cell, seed, levels)
+        seeds[cell] = rng.randrange(512)
+        shifts[cell] = [rng.randrange(9, 12) for _ in range(3)]
         channel.noise.setdefault(cell, 20)
         for level in range(3):
             block = (level + cell) % 4
             table = {12 * block + preamble: [make_user(rng, rng.randrange(256), rng.uniform(100, 300))]
                      for preamble in rng.sample(range(12), 3)}
-            occasions.append(Occasion(cell, level, [block], start, 1, seed, table))
+            occasions.append(Occasion(cell, level, [block], start, 1, seeds[cell], table))
+    periods = []
     for period in range(start, start + 4):
         symbols = (0, 1, 0, 1, 2, 3, 4, 5) if period == start + 2 else range(6)
-        case.stream(channel.beats(occasions, [period], symbols), gap=gap, junk=junk)
+        periods.append(list(channel.beats(occasions, [period], symbols)))
+
+    # ETA from a trial run of the same beats
+    trial = Case("random trial")
+    trial.detector = copy.deepcopy(case.detector)
+    for cell in range(16):
+        trial.configure(cell, seeds[cell], {level: (1 << (level + cell) % 4, 0, 0, shifts[cell][level])
+                                            for level in range(3)})
+    for beats in periods:
+        trial.stream(beats)
+    for cell in range(16):
+        levels = {}
+        for level in range(3):
+            block = (level + cell) % 4
+            eta = sharp_eta(block_candidates(trial.detector, cell, block))
+            levels[level] = (1 << block, 0, eta, shifts[cell][level])
+        case.configure(cell, seeds[cell], levels)
+
+    for beats in periods:
+        case.stream(beats, gap=gap, junk=junk)
     case.drain()
     case.idle(64)
     for cell in range(16):

@@ -475,6 +475,40 @@ def test_dropped_beats_leave_results():
     assert len(case.detector.reports) == 7
 
 
+class EtaBitLost(model.Detector):
+    def __init__(self, bit):
+        super().__init__()
+        self.bit = bit
+
+    def start(self, cell, level):
+        super().start(cell, level)
+        self.sets[cell][level].eta &= ~(1 << self.bit)
+
+
+def last_jobs(reports):
+    jobs = {}
+    words = []
+    for word in reports:
+        words.append(word)
+        fields = model.decode_report(word)
+        if fields["kind"] == 2:
+            jobs[(fields["cell"], fields["level"])] = words
+            words = []
+    return jobs
+
+
+def test_random_case_needs_eta_bit_2_of_every_level():
+    case = cases.random_case()
+    assert all(eta >> 2 & 1 for _, _, _, eta in case.detector.jobs[-48:])
+
+    # The drain check would stop the replay at the first differing count.
+    words = [word for word in case.words if word >> 60 != model.DRAIN]
+    kept = last_jobs(model.run(words))
+    lost = last_jobs(model.run(words, EtaBitLost(2)))
+    assert len(kept) == 48
+    assert [key for key in kept if lost[key] == kept[key]] == []
+
+
 # CASE FILES
 
 @pytest.mark.parametrize("name", sorted(cases.BUILDERS))
