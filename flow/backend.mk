@@ -31,12 +31,15 @@ export ECO_DIODE_ROUNDS
 # copies the round before. Round 6 sizes, and delays the clocks of the
 # endpoints that sizing leaves short, on the extraction of round 5's routed
 # database (flow/eco_size.tcl, run record R11) in place of the edits of
-# flow/eco.tcl, and adds diodes; rounds 7 to 9 are diodes alone. The routes
-# of rounds 8 and 9 take up no wire over their diodes before the first pass,
-# only what that pass runs into: a wire taken up and routed again from its
-# old guides can break the antenna ratio anew (run record R12). Each round
-# has a folder of its own.
-ECO_ROUNDS ?= 9
+# flow/eco.tcl, and adds diodes; rounds 7 to 9 are diodes alone. Round 10
+# runs flow/eco.tcl's edits again, for the strip inputs that the routes of
+# rounds 6 to 9 left over the slew limit, and gives the nets that keep their
+# pins their guides of round 9 back; round 11 is diodes alone. The
+# routes of rounds 8, 9 and 11 take up no wire over their diodes before the
+# first pass, only what that pass runs into: a wire taken up and routed
+# again from its old guides can break the antenna ratio anew (run record
+# R12). Each round has a folder of its own.
+ECO_ROUNDS ?= 11
 ECO_ROUTED = $(if $(filter 1,$(ECO_ROUNDS)),eco_route.odb,eco$(ECO_ROUNDS)/eco_route.odb)
 export ECO_ROUTED
 ROUTED_ODB = $(if $(filter 1,$(ECO)),$(FLOW_DIR)/$(ECO_ROUTED),$(FLOW_DIR)/detail_route.odb)
@@ -69,16 +72,24 @@ $(FLOW_DIR)/eco_route.odb: $(FLOW_DIR)/eco.odb
 # names the edit script in flow/ of an edit round, and in a round of diodes
 # alone the layers on which the route's first pass takes up the wires over
 # the new diodes (flow/eco_rip.py; none: no wire, default Metal1 to Metal3).
+# $(5), in an edit round, names the database of the round before from which
+# the nets that keep their pins take back their guides (flow/eco_guides.tcl).
 define eco_edit_round
 $(FLOW_DIR)/eco$(1)_edit/eco.odb: $(FLOW_DIR)/stamps/$(4).sum $(FLOW_DIR)/$(2)
 	mkdir -p $$(@D)/logs $$(@D)/reports
 	ln -sfn ../$(2) $$(@D)/detail_route.odb
 	FLOW_DIR=$$(@D) $$(OPENROAD) -log $$(@D)/logs/$(4).log flow/$(4).tcl
 
-$(FLOW_DIR)/eco$(1)/eco.odb: $(FLOW_DIR)/stamps/eco_diodes.sum $(FLOW_DIR)/eco$(1)_edit/eco.odb
+$(FLOW_DIR)/eco$(1)/$(if $(5),eco_diodes.odb,eco.odb): $(FLOW_DIR)/stamps/eco_diodes.sum $(FLOW_DIR)/eco$(1)_edit/eco.odb
 	mkdir -p $$(@D)/logs $$(@D)/reports
-	ECO_DIODES_IN=eco$(1)_edit/eco.odb ECO_DIODES_OUT=eco$(1)/eco.odb ECO_GUIDE_SOURCES="$(3)" \
+	ECO_DIODES_IN=eco$(1)_edit/eco.odb ECO_DIODES_OUT=eco$(1)/$(if $(5),eco_diodes.odb,eco.odb) ECO_GUIDE_SOURCES="$(3)" \
 		$$(OPENROAD) -log $$(@D)/logs/eco_diodes.log flow/eco_diodes.tcl
+
+ifneq ($(5),)
+$(FLOW_DIR)/eco$(1)/eco.odb: $(FLOW_DIR)/stamps/eco_guides.sum $(FLOW_DIR)/eco$(1)/eco_diodes.odb
+	ECO_GUIDES_IN=eco$(1)/eco_diodes.odb ECO_GUIDES_OLD=$(5) ECO_GUIDES_OUT=eco$(1)/eco.odb \
+		$$(OPENROAD) -log $$(@D)/logs/eco_guides.log flow/eco_guides.tcl
+endif
 
 $(FLOW_DIR)/eco$(1)/eco_route.odb: $(FLOW_DIR)/stamps/eco_route.sum $(FLOW_DIR)/eco$(1)/eco.odb
 	ln -sfn ../$(2) $$(@D)/detail_route.odb
@@ -109,6 +120,8 @@ $(eval $(call eco_edit_round,6,eco5/eco_route.odb,eco5/eco.odb eco4/eco.odb eco3
 $(eval $(call eco_diode_round,7,eco6/eco_route.odb,eco6/eco.odb eco5/eco.odb eco4/eco.odb eco3/eco.odb eco2/eco.odb eco.odb))
 $(eval $(call eco_diode_round,8,eco7/eco_route.odb,eco7/eco.odb eco6/eco.odb eco5/eco.odb eco4/eco.odb eco3/eco.odb eco2/eco.odb eco.odb,none))
 $(eval $(call eco_diode_round,9,eco8/eco_route.odb,eco8/eco.odb eco7/eco.odb eco6/eco.odb eco5/eco.odb eco4/eco.odb eco3/eco.odb eco2/eco.odb eco.odb,none))
+$(eval $(call eco_edit_round,10,eco9/eco_route.odb,eco9/eco.odb eco8/eco.odb eco7/eco.odb eco6/eco.odb eco5/eco.odb eco4/eco.odb eco3/eco.odb eco2/eco.odb eco.odb,eco,eco9/eco.odb))
+$(eval $(call eco_diode_round,11,eco10/eco_route.odb,eco10/eco.odb eco9/eco.odb eco8/eco.odb eco7/eco.odb eco6/eco.odb eco5/eco.odb eco4/eco.odb eco3/eco.odb eco2/eco.odb eco.odb,none))
 
 # FILL
 finish: $(FLOW_DIR)/final.odb
