@@ -323,7 +323,70 @@ ends with 0 violations and its antenna report is empty::
   slow: setup WNS 0.121 ns, TNS 0.00 ns, hold WNS 0.149 ns, hold TNS 0.00 ns
   fast: setup WNS 2.182 ns, TNS 0.00 ns, hold WNS 0.050 ns, hold TNS 0.00 ns
 
-Left for B4: fill and stream-out, then ``make signoff``
-(about two hours), which also runs the gate-level runs and the four-state
-reset run on the new final netlist and measures power, IR drop and decap
-over the two windows. Until then the mended design is not signed off.
+First sign-off of B4 (S11)
+--------------------------
+
+Fill and stream-out of round 9's database took 10 minutes (fill with the
+TopMetal2 step, 80,018 supply shapes kept, 1,610 TopVia2 arrays).
+``make signoff SIGNOFF_ARGS=--record`` at 7253ef5 (S11) passed every group
+up to the mutants, among them slack (36 of 36), antenna, LVS, routing,
+the gate-level runs (24 of 24), power and IR, but failed electrical on
+slew at three strip inputs in each mode and corner::
+
+  fail slew/func/slow_1p08V_125C: 3 pins over; worst u_gs_a0_r2.u_macro/A_DIN[9] 0.6026 ns (at most 0.5952), u_gs_a0_r1.u_macro/A_BIST_ADDR[6] 0.6004 ns (at most 0.5952)
+  fail slew/func/fast_1p32V_m40C: 3 pins over; worst u_pwr_r0.u_macro/A_DIN[19] 0.3907 ns (at most 0.38), u_gs_a0_r1.u_macro/A_BIST_ADDR[6] 0.3833 ns (at most 0.38)
+
+S11 was stopped in its DRC group once rounds 10 and 11 had mended the
+misses, since the fill of the mended database replaces the GDS that DRC
+reads. Its record was not written. The mutation group showed one more
+survivor than the release's draw: mutant 21, bit 2 of the ETA of cell 4
+level 2 stuck at 0 in ``hop_scheduler``. The random case's third phase now
+gives each level an ETA with bit 2 set at most 4 above one user's 2 M / P
+(d794e3f), and the run ``backpressure`` catches mutant 21 with it (28 of
+30 with the fault run, 27 of 30 by the main bench alone; the bench's
+simulator time is 28.1 s).
+
+The four pins were over the limit in the flow's own reports from round 6
+on (``eco_drv.rpt`` of rounds 6 to 9 lists the same four). Round 6 had
+sized their drivers, and the diode routes after it lengthened the nets.
+No stage stops on a slew miss, so the misses reached sign-off.
+
+ECO rounds 10 and 11
+--------------------
+
+Round 10 runs the edits of ``flow/eco.tcl`` again on round 9's routed
+database. They size up three drivers (``wire44670`` and ``wire45420`` from
+buf_8 to buf_16, and a third) and put one strip input buffer beside
+``u_pwr_r0``'s ``A_DIN[19]``, whose driver is already a buf_16. Its first
+route turned one miss into a far worse one. The edit's incremental global
+route gave ``net44659`` (``A_DIN[9]`` of the three ``u_gs_a0`` SRAMs, pins
+west of x = 418 um) new guides out to x = 979 um, round the congested west
+channel, and its wire grew from 1.58 to 3.55 mm. Its slew then read 2.38 ns
+at ``u_gs_a0_r2`` on the flow's extraction.
+
+``flow/eco_guides.tcl`` now runs between the round's diodes and its route.
+A net whose pins are unchanged, each inside the guides that it held in
+round 9, takes those guides back, because its routed wire was made from
+them. Of the 7 nets with new guides it gave back 2 (``net44659`` and
+``net21062``); the others have a new or moved pin outside the old guides.
+With it, ``net44659``'s wire is 1.57 mm and no slew miss is left.
+
+=====  ==========================================  ==================  ==================  ========
+round  edits                                       slow setup          hold (slow, fast)   time
+=====  ==========================================  ==================  ==================  ========
+10     3 sized up, 1 strip input buffer; guides     +0.123 ns, TNS 0    +0.149, +0.050 ns   21 min
+       of round 9 back on 2 nets; 64 nets routed
+11     3 diodes on the 2 nets over the antenna      +0.095 ns, TNS 0    +0.149, +0.050 ns   14 min
+       ratio; routed as round 8
+=====  ==========================================  ==================  ==================  ========
+
+Round 10's time leaves out its first route (22 minutes). Both routes end
+with 0 violations. After round 11 the antenna report is
+empty, and the flow's ``eco_drv.rpt`` lists no slew or capacitance miss.
+Round 11's route of 11 nets took slow setup from +0.123 to +0.095 ns.
+
+Left for B4: fill and stream-out of round 11's database, then ``make
+signoff`` (about two hours), which also runs the gate-level runs and the
+four-state reset run on the new final netlist and measures power, IR drop
+and decap over the two windows. Until then the mended design is not signed
+off.

@@ -82,3 +82,6 @@ b4e6,2026-12-27,49e7504,eco_round_6,0.121,0.00,0.050,,1,
 b4e7,2026-12-27,49e7504,eco_round_7,0.121,0.00,0.050,,0,
 b4e8,2026-12-27,49e7504,eco_round_8,0.121,0.00,0.050,,0,
 b4e9,2026-12-28,c13a8b0,eco_round_9,0.121,0.00,0.050,,0,
+s11,2026-12-28,7253ef5,signoff,0.121,0.00,0.024,,,
+b4e10,2026-12-28,bc457e2,eco_round_10,0.123,0.00,0.050,,0,
+b4e11,2026-12-28,bc457e2,eco_round_11,0.095,0.00,0.050,,0,

@@ -255,21 +255,23 @@ when the content of their inputs changes.
   into the working folder under a file name of unreadable bytes; the
   detailed route that follows ends with 0 violations. Round 6
   (`flow/eco_size.tcl`) names its report and leaves no such file. Naming
-  it in `flow/eco.tcl` reruns all nine rounds, and is left for a later
+  it in `flow/eco.tcl` reruns all eleven rounds, and is left for a later
   full rerun.
-- The ECO runs in nine rounds (`ECO_ROUNDS ?= 9`): round 1 as in run
+- The ECO runs in eleven rounds (`ECO_ROUNDS ?= 11`): round 1 as in run
   record R9; rounds 2 and 4 the same edits again on the routed database of
-  the round before, on its extracted parasitics, with a round of diodes;
-  rounds 3, 5, 7, 8 and 9 diodes alone; round 6 (`flow/eco_size.tcl`, run
+  the round before, on its extracted parasitics, with a round of diodes,
+  and round 10 once more; rounds 3, 5, 7, 8, 9 and 11 diodes alone; round 6 (`flow/eco_size.tcl`, run
   record R11) sizes on the extraction, read again after each pass, and
   delays the clock of each endpoint that sizing leaves short by up to three
   buf_1 cells at its clock pin, bounded by the flop's hold. Each round's
   route takes up the kept wires over its changed cells and diodes and gives
   them back their guides (`flow/eco_diodes.tcl`, `flow/eco_route.tcl`,
-  `flow/eco_rip.py`), except rounds 8 and 9, which take up only what their
-  first pass runs into. Round 9 was added for B4, whose round 8 left one
-  net over the ratio (run record R16). On release 1.0's database, where
-  round 8 left none (E21), its recipe copies round 8's database.
+  `flow/eco_rip.py`), except rounds 8, 9 and 11, which take up only what
+  their first pass runs into. Round 10 gives the nets that keep their pins
+  their guides of round 9 back (`flow/eco_guides.tcl`). Rounds 9 to 11
+  were added for B4 (run record R16): its round 8 left one net over the
+  antenna ratio, and rounds 6 to 9 left four strip inputs over the slew
+  limit. They have not run on release 1.0's database.
 - Antennas: each round's diodes mend their nets, but the nets that its
   route takes up round them break the ratio anew at about 2% to 5% of the
   nets taken up, since the router does not take the rule into account: 55,
@@ -290,7 +292,7 @@ when the content of their inputs changes.
   0.225 ns at fast in the edit's view.
 - `flow/eco_size.tcl` copies the load, extraction, snapshot, legalization
   and put-back sections of `flow/eco.tcl`. Folding them into one file
-  changes `flow/eco.tcl` and so reruns all nine rounds (about five hours);
+  changes `flow/eco.tcl` and so reruns all eleven rounds (about five hours);
   it is left for a later full rerun.
 - The ECO's route stage writes its database after its third pass whatever
   is left: E8 ended with one Metal5 short, which E9's route mended. The
