@@ -8,13 +8,12 @@ TopMetal2 taps. Everything below is what the chip needs from the block and
 what it must give it. The views are built from the final database by
 ``make views`` (section Views).
 
-Release 1.0's final database is signed off. ``make signoff`` from a clean
-checkout (run S9, run record R13) rebuilt it from synthesis and ended
-SIGNOFF PASS, with timing met at every corner in both modes (setup +0.022 ns
-at slow, hold +0.047 ns at fast), no antenna net, and DRC and LVS clean; the
-release bars (run S10) then passed with nothing open. The views are built
-from that database by the same ``make signoff``. The README lists the open
-items. Figures below name the run that made them.
+The final database of run B4 is signed off. ``make signoff`` (run S12, run
+record R16) ended SIGNOFF PASS, with timing met at every corner in both
+modes (setup +0.086 ns at slow, hold +0.024 ns at fast), no antenna net,
+and DRC and LVS clean. The views are built from that database by the same
+``make signoff``. The README lists the open items. Figures below name the
+run that made them.
 
 Interfaces
 ----------
@@ -134,11 +133,11 @@ Clocks
 ``ring_clk`` may stop between frames.
 
 Both clocks have their trees inside the block. The insertion delay from the
-clock pin to the registers is given below from the tree stage's report of run
-C5 (placement parasitics, spare cells in), and on the routed parasitics of
-the final database (``make check-clock-tree`` in S9's ``make signoff``, on the
-fill stage's SPEF of each corner, run record R13), whose means equal
-sign-off's clock arrival in S9.
+clock pin to the registers is given below from the tree stage's report of
+run B4 (B4c, placement parasitics, spare cells in), and on the routed
+parasitics of the final database (``make check-clock-tree`` in S12's ``make
+signoff``, on the fill stage's SPEF of each corner, run record R16), whose
+means equal sign-off's clock arrival in S12.
 
 .. list-table:: Register insertion delay
    :header-rows: 1
@@ -150,69 +149,70 @@ sign-off's clock arrival in S9.
      - run
    * - clk
      - slow
-     - 4.256 ns
-     - 4.020 to 4.419 ns
-     - C5
+     - 3.589 ns
+     - 3.364 to 3.733 ns
+     - B4c
    * - clk
      - fast
-     - 1.810 ns
-     - 1.661 to 1.906 ns
-     - C5
+     - 1.508 ns
+     - 1.396 to 1.592 ns
+     - B4c
    * - ring_clk
      - slow
-     - 0.416 ns
-     - 0.412 to 0.419 ns
-     - C5
+     - 0.399 ns
+     - 0.397 to 0.401 ns
+     - B4c
    * - ring_clk
      - fast
-     - 0.167 ns
-     - 0.164 to 0.170 ns
-     - C5
+     - 0.161 ns
+     - 0.160 to 0.162 ns
+     - B4c
    * - clk
      - slow, routed
-     - 4.156 ns
-     - 3.731 to 4.377 ns
-     - S9
+     - 3.595 ns
+     - 3.351 to 3.792 ns
+     - S12
    * - clk
      - typical, routed
-     - 2.632 ns
+     - 2.278 ns
      - not computed
-     - S9
+     - S12
    * - clk
      - fast, routed
-     - 1.804 ns
-     - 1.545 to 1.919 ns
-     - S9
+     - 1.555 ns
+     - 1.434 to 1.643 ns
+     - S12
    * - ring_clk
      - slow, routed
-     - 0.381 ns
-     - 0.374 to 0.386 ns
-     - S9
+     - 0.376 ns
+     - 0.374 to 0.379 ns
+     - S12
    * - ring_clk
      - typical, routed
-     - 0.240 ns
+     - 0.234 ns
      - not computed
-     - S9
+     - S12
    * - ring_clk
      - fast, routed
-     - 0.160 ns
-     - 0.154 to 0.164 ns
-     - S9
+     - 0.155 ns
+     - 0.153 to 0.157 ns
+     - S12
 
 These insertion delays are timed, as sign-off times them, with the
-``sg13g2_buf_4`` of the SDC driving each clock pin. ``clk``'s pin carries
-0.25 pF, most of it 1.1 mm of wire from the pin to the register tree's
-root buffer near the core's middle, so that driver accounts for about
-0.40 ns of ``clk``'s insertion at slow and 0.12 ns at fast; ``ring_clk``'s
-pin carries 0.06 pF, and its driver 0.14 and 0.04 ns (clock tree stage,
-run V2 of run record R14). With its own driver the chip takes those off and
-adds its driver's delay into that load.
+``sg13g2_buf_4`` of the SDC driving each clock pin. On release 1.0's
+clock tree stage ``clk``'s pin carried 0.25 pF, most of it 1.1 mm of wire
+from the pin to the register tree's root buffer near the core's middle, so
+that driver accounted for about 0.40 ns of ``clk``'s insertion at slow and
+0.12 ns at fast; ``ring_clk``'s pin carried 0.06 pF, and its driver 0.14
+and 0.04 ns (run V2 of run record R14). B4 has the same floorplan and tree
+settings, and these were not measured on it. With its own driver the chip
+takes those off and adds its driver's delay into that load.
 
 The twelve SRAM strips take ``clk`` from a small tree of their own that runs
 ahead of the register tree, so that their input hold is met. In C5 the
-strips' clock pins are 0.804 to 0.890 ns ahead of the register mean at slow
-and 0.451 to 0.490 ns ahead at fast; on the final database's routed parasitics (S9), 0.86 to
-0.98 ns at slow and 0.48 to 0.53 ns at fast. This is set inside the block and needs
+strips' clock pins are 0.954 to 1.041 ns ahead of the register mean at slow
+and 0.492 to 0.532 ns ahead at fast (B4c); on the final database's routed
+parasitics (S12), 1.035 to 1.186 ns at slow and 0.553 to 0.611 ns at fast. This is set inside the block and needs
 nothing from the chip.
 
 The chip's clock tree should treat ``clk`` and ``ring_clk`` of the block as
@@ -295,29 +295,27 @@ supply at the taps:
      - drop
      - run
    * - search workload, measured search
-     - not yet measured
-     - not yet measured
-     - none yet
+     - 111.69 mW
+     - 0.62% VDD, 0.57% VSS (7.46 mV)
+     - S12
    * - BIST, three passes
-     - not yet measured
-     - not yet measured
-     - none yet
+     - 165.16 mW
+     - 0.67% VDD, 0.68% VSS (8.11 mV)
+     - S12
    * - the larger, at 1.25 times and scaled linearly
-     - not yet measured
-     - not yet measured
-     - none yet
+     - 206.45 mW
+     - 0.85% (10.1 mV)
+     - S12
 
-A probe on the mended design's routed database before its ECO and fill
-(run B4, run record R16), with the fill stage's 8 um TopMetal2 straps,
-gives 111.66 mW and a drop of 0.62% for the measured search, and 165.14 mW
-and 0.68% for the BIST passes. These are estimates, not the final figures.
-
-The block's share of the chip's 2%, and the drop left to the chip's grid
-between its supply and the taps at 1.25 times the peak power, follow from
-the last row and are not yet measured. The peak supply current of the block
-is the larger window's power at 1.2 V, not yet measured. How it divides
-among the taps has not been computed. The locked block limit has not been
-changed to match this split, and that needs agreement with the chip team.
+BIST draws the more, 80.33 mW of it in the macros, which it runs four at a
+time. At 1.25 times its power the block takes 0.85%
+of the chip's 2%, which leaves 1.15% (13.8 mV) to the chip's grid between
+its supply and the taps. The peak supply current of the block is BIST's
+power at 1.2 V, 137.6 mA, and 172 mA at 1.25 times. Shared evenly, each of
+the five taps of a rail carries 27.5 mA (34.4 mA at 1.25 times). The real
+split depends on the chip's grid and has not been computed. The decap rule
+at 137.6 mA asks for 4,095 pF, and the block places 4,491 pF
+(``make check-decap``).
 
 Routing over the block
 ----------------------
@@ -429,8 +427,8 @@ The procedure is as follows.
 While BIST runs, ``s_axis_tready`` is low from one cycle before the first
 macro's BIST enable rises to one cycle after the last falls, and beats
 offered then are not taken. BIST's power over its passes, against the
-search workload's over the measured search, is not yet measured (section
-Supply).
+search workload's over the measured search, is 165.16 against 111.69 mW
+(section Supply).
 
 Views
 -----
@@ -494,11 +492,10 @@ committed.
 
 The timing models hold only the paths at the ports. They carry the block's
 own clock insertion, so a chip timer must propagate clocks through them.
-They assume no driver on any pin: the chip's own cells drive them. The
-models of release 1.0 (run S9) were written before that, with the SDC's
-``sg13g2_buf_4`` driving every input, and so count that cell into the clock
-tree delay and every clock-to-output arc: at the clock tree stage, 0.40 ns
-on ``clk`` at slow and 0.12 ns at fast, 0.14 and 0.04 ns on ``ring_clk``
-(run V2 of run record R14; not measured on the final database). Take the
-models of a later build, or take that driver's delay at each corner off
-those arcs and shift the input constraints to match.
+They assume no driver on any pin: the chip's own cells drive them, and
+S12's models are written that way. The models of release 1.0 (run S9) were
+written with the SDC's ``sg13g2_buf_4`` driving every input, and so count
+that cell into the clock tree delay and every clock-to-output arc: at the
+clock tree stage, 0.40 ns on ``clk`` at slow and 0.12 ns at fast, 0.14 and
+0.04 ns on ``ring_clk`` (run V2 of run record R14). Take the models of
+S12's build instead.

@@ -886,6 +886,7 @@ three passes, each in a window that the testbench marks. Decap is sized by
 the bypass rule of Dally and Poulton, Digital Systems Engineering, section
 5.3.5 (On-Chip Bypass Capacitors), C >= I_peak t_ck / 4 / (0.05 VDD), with
 I_peak the larger of the two windows' currents. With the plan's estimate of
-40 mW at 1.2 V (33 mA) the rule asks for about 1.0 nF. Both the power and the
-decap total are estimates until the workload and BIST runs are simulated on
-the final netlist.
+40 mW at 1.2 V (33 mA) the rule asked for about 1.0 nF. On the final
+database BIST is the larger window, at 165.16 mW (137.6 mA), for which the
+rule asks 4,095 pF. The integration notes, section Supply, give the
+measured figures.

@@ -385,8 +385,73 @@ with 0 violations. After round 11 the antenna report is
 empty, and the flow's ``eco_drv.rpt`` lists no slew or capacitance miss.
 Round 11's route of 11 nets took slow setup from +0.123 to +0.095 ns.
 
-Left for B4: fill and stream-out of round 11's database, then ``make
-signoff`` (about two hours), which also runs the gate-level runs and the
-four-state reset run on the new final netlist and measures power, IR drop
-and decap over the two windows. Until then the mended design is not signed
-off.
+Sign-off of B4 (S12)
+--------------------
+
+Fill and stream-out of round 11's database took 9 minutes. Its pin table
+(``make pin-table``) is the one committed at 7253ef5. ``make signoff
+SIGNOFF_ARGS=--record`` at eaa0144 (S12) ran the sign-off run in 86
+minutes (the DRC group, with the kit's extra rules, 5,139 s) and ended::
+
+  PASS  electrical   19 of 19 items passed, 317 s
+  PASS  slack        36 of 36 items passed, 332 s
+  PASS  lvs          11 of 11 items passed, 1712 s
+  PASS  gatesim      24 of 24 items passed, 1644 s
+  PASS  drc          3 of 3 items passed, 5139 s
+  SIGNOFF PASS solent_prd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The BIST run's power and IR, then every project check of ``make
+signoff``, passed on the same database::
+
+  drop/VDD  0.66833 % (at most 1.6), 8.02 mV at _201297_ (1833.58, 664.945)
+  drop/VSS  0.67608 % (at most 1.6), 8.11 mV at clkbuf_5_7__f_clock_tap_west_0 (292.08, 147.809)
+  PASS: utilization 58.4%, window 52% to 60% around 56%
+  PASS: every strip clock pin leads the registers by 0.60 to 1.40 ns at slow and 0.24 to 0.76 ns at fast
+  PASS: placed decap 4491 pF against 4095 pF needed (1.10 times)
+  PASS: every cell lies within 150 um of one of 120 complete, tied-off spare groups
+  all 9 chains shift
+  RESET-X PASS: 20 control bits known in 674 samples from the end of each minimum reset
+  PASS: global density of 9 layers and 144 windows of 6 layers within the kit's limits
+  PASS: 120 complete, tied-off spare groups cover every standard cell within 150 um
+  model constraints: 74 set_driving_cell commands of build/flow/views/solent_prd_func.sdc left out in build/flow/views/logs/model_slow_1p08V_125C.sdc
+  PASS: check-views
+
+``make signoff`` ended without an error at 04:35, 2 hours 27 minutes
+after it began; the density step alone took 38 minutes.
+
+==================================  =====================  =====================
+figure                              release 1.0 (S9)       B4 (S12)
+==================================  =====================  =====================
+setup, slow                         +0.022 ns              +0.086 ns
+hold, fast                          +0.047 ns              +0.024 ns
+timed endpoints                     49,480                 52,255
+cells, buffers and ties aside       69,124                 73,807
+utilization                         56.7%                  58.4%
+wire                                5.855 m                6.105 m
+report_cycles                       64,679                 64,679
+measured search power, drop         not windowed           111.69 mW, 0.62%
+BIST passes power, drop             not windowed           165.16 mW, 0.68%
+decap placed, needed                4,830 pF, not judged   4,491 pF, 4,095 pF
+==================================  =====================  =====================
+
+The synthesised netlist has 153,736 cells against release 1.0's 143,763.
+The gate-level runs and the four-state reset run pass on the new final
+netlist.
+
+Release bars (S13)
+------------------
+
+``make release`` at 1e7131c, whose one change from eaa0144 is S12's
+record, on the same final database after S12's sign-off run and its BIST
+run, ended in 38 minutes::
+
+  PASS  drc          3 of 3 items passed, 2007 s
+  PASS  mutants      2 of 2 items passed, 2030 s
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS solent_prd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+It ran 590 of the kit's DRC rules (the extra rules left out on a design of
+over 10,000 cells) and counted the mutants by the main bench alone: 27 of
+30 (90%) and 18 of 20 in control (90%). It ran at the same time as the
+BIST run and the project checks of S12's ``make signoff``, which read
+their own folders.

@@ -85,3 +85,5 @@ b4e9,2026-12-28,c13a8b0,eco_round_9,0.121,0.00,0.050,,0,
 s11,2026-12-28,7253ef5,signoff,0.121,0.00,0.024,,,
 b4e10,2026-12-28,bc457e2,eco_round_10,0.123,0.00,0.050,,0,
 b4e11,2026-12-28,bc457e2,eco_round_11,0.095,0.00,0.050,,0,
+s12,2026-12-28,eaa0144,signoff,0.086,0.00,0.024,0,0,1696549
+s13,2026-12-28,1e7131c,signoff_release,0.086,0.00,0.024,0,0,1696549

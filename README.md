@@ -9,114 +9,103 @@ a 64-bit valid/ready port. Per-cell configuration arrives over an 8-bit
 register ring on its own clock. The block is one flat macro, `solent_prd`,
 in IHP SG13G2 at 140 MHz, with twelve single-port SRAMs.
 
-![routed and filled layout of the release's final database, run S9](runs/routed.png)
+![routed and filled layout of B4's final database, run S12](runs/routed.png)
 
 ## Status
 
-**Release 1.0 is commit 371c643, tagged `v1.0`, and its design is signed
-off.** The commits after it change the way the timing models are written,
-add a script that measures it, and update the records (run record R14);
-they have not been through `make signoff`. In a clean checkout, `make` rebuilt the design from synthesis in a
-build folder begun empty, in parts, at commits from de14495 on whose stage
-inputs are those of a9f25ca (run records R12 and R13); then `make signoff
-SIGNOFF_ARGS=--record` at a9f25ca (run S9) found every stage current and
-ended SIGNOFF PASS, with every project check passing on the final
-database. The release bars, `make release` (run S10, at the same commit), then
-ended SIGNOFF PASS with nothing open and every recorded figure within 2% of
-S9's record. The commits from a9f25ca to the release change records and
-documents only.
-`signoff/pending` is empty. Run record R13 gives both runs, the tapeout
-checklist and the exit criteria.
+**The mended design is signed off at eaa0144 (run S12).** `make signoff
+SIGNOFF_ARGS=--record` there ended SIGNOFF PASS, and every project check
+passed on the final database of run B4, the mended RTL laid out again
+(run record R16). It ran in the main checkout with no uncommitted change,
+over the kept build folder, whose stages `make` took up by the content
+stamps of their inputs. The release bars, `make release` at 1e7131c (run
+S13), whose one change from eaa0144 is S12's record in `runs/signoff.csv`,
+then ended SIGNOFF PASS with nothing open and all 21 recorded figures
+within 2%. Release 1.1 is the commit that records both runs, tagged
+`v1.1`; the commits from eaa0144 to it change records and documents only.
+`signoff/pending` is empty.
 
-Four RTL defects of release 1.0 are mended in 6d71375, each shown by a
-bench run that fails on release 1.0 and passes on the mended RTL (`jobs`
-and `occasions`, run record R16). Jobs beyond 48 pending were dropped while
-the group-end hold waited for them. A LEVEL_CTRL write that met an
-occasion's start was copied half old and half new. With two pending jobs on
-one block, the hold protected only the first. A pair that restarted a level
-whose new BLOCKS left its block out was dropped. **The mended design is not
-yet signed off.** Run B4 lays it out again (run record R16); it has been
-through detailed routing and the eight ECO rounds, which leave one net over
-the antenna ratio, and its fill, stream-out and `make signoff` are still to
-run. Until that run passes, the figures below
-are those of release 1.0's final database.
+Four RTL defects of release 1.0 (commit 371c643, tagged `v1.0`) are
+mended in 6d71375, each shown by a bench run that fails on release 1.0 and
+passes on the mended RTL (`jobs` and `occasions`, run record R16). Jobs
+beyond 48 pending were dropped while the group-end hold waited for them. A
+LEVEL_CTRL write that met an occasion's start was copied half old and half
+new. With two pending jobs on one block, the hold protected only the
+first. A pair that restarted a level whose new BLOCKS left its block out
+was dropped. The figures below are those of B4's final database.
 
-Power, static IR drop and decap are now judged at the requirement's peak
+Power, static IR drop and decap are judged at the requirement's peak
 workload, each over a window of its run: the measured search while the next
 occasion is offered, and the three BIST passes (integration notes, section
-Supply). S9 judged them at whole-run averages. The windows have not yet run
-on a final database, so the power, drop, decap need and peak current below
-are marked as not yet measured.
+Supply). BIST draws the more, 165.16 mW, and sets the peak current and the
+decap need. The fill stage widens the TopMetal2 straps to 8 um
+(`flow/top_grid.tcl`), which keeps the drop of both windows under 0.7%.
 
-The RTL is frozen but for those mends. The floorplan is built round the data flow (run record
-R7): the strip columns stand on the south edge with channels sized from
-their mouth nets, and one open band along the north edge holds every port.
-The design is placed, its clock tree built and routed, then repaired on its
-routed parasitics by the ECO stage in eight rounds, each routed again
-incrementally (run records R9 to R12), filled and streamed. The clean
-checkout's build made every stage's reports byte for byte those of the
-main build's runs (C5, G2, D2, E6 to E10, E14, E15, E21), so its final
-database is E21's (run records R12 and R13).
+The RTL is frozen but for those mends. The floorplan is built round the
+data flow (run record R7): the strip columns stand on the south edge with
+channels sized from their mouth nets, and one open band along the north
+edge holds every port. The design is placed, its clock tree built and
+routed, then repaired on its routed parasitics by the ECO stage in eleven
+rounds, each routed again incrementally (run records R9 to R12 and R16),
+filled and streamed.
 
 ## Targets and results
 
-Measured on the final database of release 1.0. **S9** is `make signoff
-SIGNOFF_ARGS=--record` at a9f25ca from a clean checkout: the sign-off run
-`signoff run signoff/solent_prd.toml`, the BIST run's power and IR, `make
-check-layout`, `check-scan`, `check-reset`, `density-report`, `spare-map`,
-`views`, `check-views` and the picture. **S10** is `make release`, the
-release bars on the same database. P14, C5 and G2 are the placement, clock
-tree and global route stages, whose reports the clean checkout's build
-made byte for byte. Run record R13 gives the report lines.
+Measured on B4's final database. **S12** is `make signoff
+SIGNOFF_ARGS=--record` at eaa0144: the sign-off run `signoff run
+signoff/solent_prd.toml`, the BIST run's power and IR, `make check-layout`,
+`check-scan`, `check-reset`, `density-report`, `spare-map`, `views`,
+`check-views` and the picture. S13 is `make release`, the release bars on
+the same database, which leave the kit's extra DRC rules out (590 rules)
+and count the mutants by the main bench alone. B4p, B4c and B4g are B4's placement, clock tree and
+global route stages. Run record R16 gives the report lines.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, slow corner (1.08 V, 125 C) | 7.14 ns, setup uncertainty 0.2 ns, 5% OCV | met: setup WNS +0.022 ns at slow, +1.474 ns at typical, +2.116 ns at fast (sign-off, maximum RC); 49,480 endpoints timed | S9, S10 |
-| hold | met at every corner, uncertainty 0.05 ns | met in func and in shift: +0.076 ns at slow, +0.066 ns at typical, +0.047 ns at fast | S9, S10 |
-| register-ring clock | 25 MHz, asynchronous | 40 ns period, constrained; sdc, constrained, exceptions and crossings pass | S9 |
-| scan shift | 20 MHz, own mode | shift mode setup +4.215 ns at slow; nine chains (8 x 1,368 or 1,369 on clk, 51 on ring_clk) shift through in simulation on the final database | S9 |
-| reset | no control output unknown after reset | four-state run on the final netlist: 20 control bits known after each minimum reset | S9 |
-| clock tree | one register tree, strips about 1.0 ns ahead at slow, fanout 8 | on the routed SPEF: strip clock pins 0.86 to 0.98 ns ahead at slow and 0.48 to 0.53 ns at fast; register insertion 4.156 ns mean and 0.646 ns spread at slow (three useful skew cells in), 1.804 ns and 0.374 ns at fast; sign-off reads the same mean and a register skew of 0.646 ns, clock slew 89.5 ps against 150 ps, clocks passes | S9 |
-| placed timing | within 5% of the period before the tree | +0.04 ns after detailed placement, +0.002 ns after the tree (slow, fitted RC) | P14, C5 |
-| port budgets | stream 3.2 ns, report 3.6 ns, ring 16 ns | in the SDC from the mean clock arrival; port register spread 0.165 ns on clk at slow; sdc passes | S9 |
-| search bound | all reports within 70,000 cycles | 64,679 cycles at 3 lanes; the workload test also passes on the final netlist | S9 |
-| coverage | 90% of lines and branches | 100% of lines and branches, with 5 of 631 points left out by listed reasons | S9 |
-| mutants | 26 of 30, 14 of 20 in control | 90% overall and in control, by the main bench alone, as the release bars count them; 93.3% and 95% with the extra fault bench | S10, S9 |
-| size | about 32,000 cells (locked limit 64,000 planned) | 69,124 cells, buffers and ties aside; size passes (its bar is 96,000) | S9 |
-| outline | 1.5:1, 56% utilization when routed | core 2,625.12 x 1,750.14 um (aspect 1.4999), die 4,689,605 um2 against 4,690,000; utilization 56.7% | S9 |
-| channels | mouth nets within the tracks of each channel | west 286 nets in 132.30 um, east 222 in 105.84 um; 48% to 83% of the horizontal tracks on the route's guides, no overflow | G2 |
-| spares | every cell within 150 um of a group | 121 groups, 1,331 cells; every one of 97,260 cells within 150 um, the farthest 144.4 um | S9 |
-| supply taps | five per rail on TopMetal2 | five per rail; grid passes | S9 |
-| routing | Metal2 to Metal5 signals, no overflow | no overflow at global route; 0 router violations, 5.855 m of wire | G2, S9 |
-| antenna | clean | 0 nets | S9, S10 |
-| power, static IR drop | 1.6% at the power of each window, the measured search and the BIST passes | not yet measured over the windows (S9 took whole-run averages, run record R13) | none yet |
-| RTL register match | every register paired | rtl and equiv pass; 18 of 36,390 compare points rest on 20,000 random cycles, not on a proof | S9 |
-| DRC, LVS, fill | clean | DRC passes on the whole streamed GDS with the project's fill: the kit's main and extra rules, 862 in all, and its density rules (S9); the release bars leave the extra rules out on a design of over 10,000 cells (590 rules, S10). The SRAMs are the kit's black boxes. LVS passes: 324,712 instances, 98,706 nets and 160 ports, with spare and decap cells | S9, S10 |
-| gate-level runs | BIST and workload on the final netlist | 20 of 20 (ten tests on the synthesised and on the final netlist, each from four initial states), with the kit's SRAM models | S9 |
-| density | the kit's density rules | global 24.6% (GatPoly) to 44.9% (Metal4), each within the kit's limits; lowest 800 um window 27.65% on Metal2 against 25%, highest 46.83% on Metal4 against 75% (`make density-report`, the kit's deck) | S9 |
-| decap | the bypass rule of Dally and Poulton, section 5.3.5, at the larger window's peak current | 4,830 pF placed (S9); the need and the peak current not yet measured over the windows | S9 |
-| hand-off views | GDS, LEF, Liberty at three corners, netlists, SPEF, SDC per mode | built and read back; check-views passes. The Liberty models count the SDC's assumed input driver into the clock arcs: on this block at the clock tree stage, 0.40 ns of clk's insertion and clock-to-output at slow and 0.12 ns at fast (V2). The fix after the release has not run on the final database (run record R14) | S9, V2 |
-| record | the main figures within 2% of `runs/signoff.csv` | S9's figures recorded; 17 of 17 within 2% at the release | S9, S10 |
+| core clock, slow corner (1.08 V, 125 C) | 7.14 ns, setup uncertainty 0.2 ns, 5% OCV | met: setup WNS +0.086 ns at slow, +1.567 ns at typical, +2.218 ns at fast (sign-off, maximum RC); 52,255 endpoints timed | S12 |
+| hold | met at every corner, uncertainty 0.05 ns | met: func +0.149 ns at slow, +0.082 ns at typical, +0.024 ns at fast; shift +0.149, +0.090 and +0.050 ns | S12 |
+| register-ring clock | 25 MHz, asynchronous | 40 ns period, constrained; sdc, constrained, exceptions and crossings pass | S12 |
+| scan shift | 20 MHz, own mode | shift mode setup +4.518 ns at slow; nine chains (8 x 1,447 or 1,448 on clk, 51 on ring_clk) shift through in simulation on the final database | S12 |
+| reset | no control output unknown after reset | four-state run on the final netlist: 20 control bits known in 674 samples after each minimum reset | S12 |
+| clock tree | one register tree, strips about 1.0 ns ahead at slow, fanout 8 | on the routed SPEF: strip clock pins 1.04 to 1.19 ns ahead at slow and 0.55 to 0.61 ns at fast; register insertion 3.595 ns mean and 0.441 ns spread at slow, 1.555 ns and 0.209 ns at fast; sign-off reads a register skew of 0.441 ns and a clock slew of 85.1 ps against 150 ps, clocks passes | S12 |
+| placed timing | within 5% of the period before the tree | +0.03 ns after detailed placement, +0.008 ns after the tree (slow, fitted RC) | B4p, B4c |
+| port budgets | stream 3.2 ns, report 3.6 ns, ring 16 ns | in the SDC from the mean clock arrival; port register spread 0.121 ns on clk at slow; sdc passes | S12 |
+| search bound | all reports within 70,000 cycles | 64,679 cycles at 3 lanes; the workload test also passes on the final netlist | S12 |
+| coverage | 90% of lines and branches | 100% of lines and branches, with 5 of 631 points left out by listed reasons | S12 |
+| mutants | 26 of 30, 14 of 20 in control | 90% overall (27 of 30) and 90% in control (18 of 20) by the main bench alone, as the release bars count them; 93.3% and 95% with the extra fault bench | S12 |
+| size | about 32,000 cells (locked limit 64,000 planned) | 73,807 cells, buffers and ties aside; size passes (its bar is 96,000) | S12 |
+| outline | 1.5:1, 56% utilization when routed | core 2,625.12 x 1,750.14 um (aspect 1.4999), die 4,689,605 um2 against 4,690,000; utilization 58.4% | S12 |
+| channels | mouth nets within the tracks of each channel | no overflow on B4's global route; the per-channel track use was measured on release 1.0's (G2: west 286 nets in 132.30 um, east 222 in 105.84 um) and not again | B4g, G2 |
+| spares | every cell within 150 um of a group | 120 groups, 1,320 cells; every one of 101,984 cells within 150 um, the farthest 143.3 um | S12 |
+| supply taps | five per rail on TopMetal2 | five per rail, each 10 x 8 um; grid passes | S12 |
+| routing | Metal2 to Metal5 signals, no overflow | no overflow at global route; 0 router violations, 6.105 m of wire | B4g, S12 |
+| antenna | clean | 0 nets | S12 |
+| power, static IR drop | 1.6% at the power of each window | measured search 111.69 mW, drop 0.62% on VDD and 0.57% on VSS; BIST passes 165.16 mW, 0.67% and 0.68% | S12 |
+| RTL register match | every register paired | rtl and equiv pass; 21 of 38,280 compare points rest on 20,000 random cycles, not on a proof | S12 |
+| DRC, LVS, fill | clean | DRC passes on the whole streamed GDS with the project's fill: the kit's main and extra rules, 862 in all, and its density rules. The SRAMs are the kit's black boxes. LVS passes: 330,687 instances, 103,481 nets and 160 ports, with spare and decap cells | S12 |
+| gate-level runs | BIST and workload on the final netlist | 24 of 24 (the twelve bench runs on the synthesised and on the final netlist, each from four initial states), with the kit's SRAM models | S12 |
+| density | the kit's density rules | global 24.0% (GatPoly) to 44.8% (Metal4), each within the kit's limits; lowest 800 um window 26.80% on Metal2 against 25%, highest 46.90% on Metal4 against 75% (`make density-report`, the kit's deck) | S12 |
+| decap | the bypass rule of Dally and Poulton, section 5.3.5, at the larger window's peak current | BIST's 137.6 mA at 1.2 V needs 4,095 pF; 4,491 pF placed (1.10 times) | S12 |
+| hand-off views | GDS, LEF, Liberty at three corners, netlists, SPEF, SDC per mode | built and read back; check-views passes, the pin table among them. The Liberty models are written without the SDC's driving cells (74 `set_driving_cell` commands left out of the model constraints), the first block models made so (run record R14) | S12 |
+| record | the main figures within 2% of `runs/signoff.csv` | S12's figures recorded; 21 of 21 within 2% at the release | S12, S13 |
 
 ## Closed and open
 
-Closed, on the release's final database: timing in func and shift at every
-corner, hold, clocks and the strip lead, slew, capacitance and fanout,
-antenna, routing, DRC with the kit's extra and density rules, LVS,
-spares, scan, reset, the gate-level runs,
-coverage, mutants, the register match, the hand-off views (but for the
-timing models' assumed driver, below), the floorplan's goals (die area and core aspect), the record, and closure's
-condition: `make signoff` of one commit from a clean checkout ending
-SIGNOFF PASS with every project check passing (S9), then the release bars
-(S10).
+Closed, on B4's final database: timing in func and shift at every corner,
+hold, clocks and the strip lead, slew, capacitance and fanout, antenna,
+routing, DRC with the kit's extra and density rules, LVS, spares, scan,
+reset, the gate-level runs on the new final netlist, power and static IR
+drop over both windows, decap at the BIST passes' peak current, coverage,
+mutants, the register match, the hand-off views, the floorplan's goals
+(die area and core aspect), the record, and closure's condition: `make
+signoff` of one commit ending SIGNOFF PASS with every project check
+passing (S12), then the release bars (S13).
 
-Open: the weaknesses listed under Open items below (setup margin +0.022
-ns, the ECO's round structure, two-user resolution, the size against the
-requirement's estimate, the mutants that no test kills, what
-sign-off's own notes say it left out or estimated, and the release's
-timing models, which carry an assumed driver on the clock ports), and
-power, IR drop and decap over the two windows, which have not yet run on
-a final database.
+Open: the weaknesses listed under Open items below (setup margin +0.086
+ns, the ECO's round structure and its lack of a stop on slew misses,
+two-user resolution, the size against the requirement's estimate, the
+mutants that no test kills, and what sign-off's own notes say it left out
+or estimated).
 
 ## Run history
 
@@ -153,8 +142,14 @@ stopped as round 2 began (run record R15). B3 and B4 lay out the mended RTL
 from synthesis (run record R16): B3, at c35ea9a, reached global route with
 -0.775 ns and was stopped in detailed routing when the four-state reset run
 failed on its placed netlist; B4, at a6d34c0, is made from the scan stitch on
-and has reached detailed route (0 violations, 6 antenna nets, slow setup
--0.676 ns), with the ECO rounds, fill and `make signoff` still to run.
+(detailed route: 0 violations, 6 antenna nets, slow setup -0.676 ns), and
+its ECO rounds 1 to 8 at 49e7504, round 9 at c13a8b0 and rounds 10 and 11
+at bc457e2 (runs.csv rows b4e1 to b4e11). S11 is `make signoff` with
+`--record` at 7253ef5 on round 9's filled database: sign-off failed
+electrical on slew at three strip inputs per corner and was stopped in
+its DRC group; rounds 10 and 11 mend those. S12 is `make signoff` with
+`--record` at eaa0144 on round 11's filled database, and S13 the release
+bars at 1e7131c, which commits S12's record.
 
 ## RTL freeze
 
@@ -214,25 +209,28 @@ when the content of their inputs changes.
 
 ## Open items
 
-- The clean-checkout build takes about ten hours from synthesis to the
-  end of sign-off, so it was run in parts, `make` taking up each stage
-  where the last part ended by the content stamps of its inputs (run
-  records R12 and R13). One part, round 1's third route pass, stopped
-  partway, was run again from the second pass's saved database in the
-  environment that `make` gives the stage, and its reports came out byte
-  for byte E6's (R12). CI runs the flow only through global placement.
+- A build takes about ten hours from synthesis to the end of sign-off,
+  so builds are run in parts, `make` taking up each stage where the last
+  part ended by the content stamps of its inputs (run records R12, R13 and
+  R16). In release 1.0's clean-checkout build one part, round 1's third
+  route pass, stopped partway, was run again from the second pass's saved
+  database in the environment that `make` gives the stage, and its reports
+  came out byte for byte E6's (R12). B4 was not made in a checkout begun
+  empty: its stages before the scan stitch are B3's, at inputs that the
+  stamps show unchanged (R16). CI runs the flow only through global
+  placement.
 - Not checked: the SRAM macros are the kit's black boxes in DRC and LVS,
-  compared at their pins and not inside. The kit's wells deck marks 1,550
-  NW.b1 spots, all of them inside the macros' outlines (a probe of their
-  positions, run record R13), which sign-off does not count. The release
+  compared at their pins and not inside. On release 1.0's database the
+  kit's wells deck marked 1,550 NW.b1 spots, all of them inside the
+  macros' outlines (a probe of their positions, run record R13), which
+  sign-off does not count; the probe was not repeated on B4's. The release
   bars leave the kit's extra DRC rules out on a design of over 10,000
-  cells; S7 and S9, without those bars, ran them on the same GDS (862
-  rules, 0 markers).
-- Left out or estimated by sign-off, as its groups note on S9 and S10:
-  - rtl: 18 of 36,390 compare points rest on 20,000 random cycles and are
-    not proved (`u_pair_product.hop_real[25]`,
-    `u_report_fifo.output_word[29]`, `u_report_fifo.storage[0][29]` and 15
-    more); rtl and equiv compare only with `scan_en` and `test_mode` low,
+  cells; S12, without those bars, ran them on the same GDS (862 rules, 0
+  markers).
+- Left out or estimated by sign-off, as its groups note on S12:
+  - rtl: 21 of 38,280 compare points rest on 20,000 random cycles and are
+    not proved (`u_pair_product.energy[26]`, `u_pair_product.energy[32]`,
+    `u_pair_product.hop_real[22]` and 18 more); rtl and equiv compare only with `scan_en` and `test_mode` low,
     and not the nine `scan_out` outputs (the scan shift run covers those);
   - power: activity comes from a run without cell delays, so glitch power
     is left out; IR: a static drop with ideal supplies at the five pin
@@ -280,16 +278,24 @@ when the content of their inputs changes.
   no wire before its first pass and left none on E21, and one on B4, which
   round 9 mended with 2 diodes (run record R16). Rounds 3, 5 and 7
   keep the old way, so that rounds 1 to 7 are made as before.
-- Setup is met with +0.022 ns on the flow's extraction of E15 and E21,
-  after round 6 had +0.093 ns: round 7's diode route took 184 nets up
-  again. The margin is thin for any further round.
-- Three useful skew cells (buf_1) stand at the clock pins of
-  `u_pair_product.result_hop[63]` (two) and `result_overflow[1]` (one).
-  The path into `result_hop[63]` runs through `_218742_`, a nand3_1 that
-  drives 0.055 pF at 0.77 ns slew; sizing cannot help it (no larger nand3
-  in the kit), and a buffer cannot be judged on the routed database without
-  routing it (run record R11). Hold at those flops keeps 0.121 ns and
-  0.225 ns at fast in the edit's view.
+- Setup is met with +0.086 ns at sign-off (S12), on the path from
+  `u_gs_a1_r1.dout[12]` to `u_mbist.fail_mask[4]`, and +0.095 ns on the
+  flow's extraction after round 11, whose diode route of 11 nets took it
+  from +0.123 ns. The margin is thin for any further round. Hold at fast
+  is +0.024 ns at sign-off against the flow's +0.050 ns.
+- No stage of the flow stops on a slew or capacitance miss. On B4, rounds
+  6 to 9 listed four strip inputs over the slew limit in their own
+  `eco_drv.rpt`, and only sign-off (S11) stopped on them. The fill stage
+  should refuse such a database.
+- `flow/eco_guides.tcl` runs in round 10 only. Rounds 2 and 4 keep the
+  guides of their edit's incremental global route, which in the west
+  channel can run far round (`net44659` in round 10's first route, run
+  record R16); adding it there reruns all eleven rounds.
+- B4 has no useful skew cells (round 6: `0 useful skew cells`). On
+  release 1.0's database three buf_1 cells stood at the clock pins of
+  `u_pair_product.result_hop[63]` (two) and `result_overflow[1]` (one),
+  because the path into `result_hop[63]` runs through a nand3_1 that
+  sizing cannot help (no larger nand3 in the kit, run record R11).
 - `flow/eco_size.tcl` copies the load, extraction, snapshot, legalization
   and put-back sections of `flow/eco.tcl`. Folding them into one file
   changes `flow/eco.tcl` and so reruns all eleven rounds (about five hours);
@@ -310,13 +316,17 @@ when the content of their inputs changes.
   fast on the same database) and reads per-corner SPEF when given (0.49 to
   0.53 ns on D2's routed SPEF). With one estimator, the tree changed by
   0.02 to 0.04 ns between CTS and the final database.
-- The register tree's mean insertion is 4.26 ns at slow, most of it
-  balancing buffers, and the 5% derate charges the launch and capture
-  branches below their common point. By estimate (5% of about 4 ns on each
-  side, less the 0.12 ns that common-path pessimism removal gives back)
-  that costs a register path about 0.3 ns at slow.
+- The register tree's mean insertion is 3.60 ns at slow on B4 (4.16 ns
+  on release 1.0's), most of it balancing buffers, and the 5% derate
+  charges the launch and capture branches below their common point. By
+  estimate (5% of about 3.6 ns on each side, less the 0.12 ns that
+  common-path pessimism removal gives back) that costs a register path
+  about 0.25 ns at slow.
 - Antennas before the ECO: two diode rounds after detailed routing took
-  D2's count from 102 to 9; the jumper rounds mended none of the 9.
+  D2's count from 102 to 9 and left B4 with 6; the jumper rounds mended
+  none of D2's 9. On B4 the ECO rounds' routes left 14, 4, 8, 3, 10 and 4
+  nets after rounds 2 to 7, one after round 8, none after round 9, two
+  after round 10 and none after round 11.
 - Two users on one preamble are rarely both found. Equal users 64
   hypotheses apart cancel each other's large-hop term, so the metric peaks
   between them (design review R2-1, and the second half of DR-1). The model
@@ -333,22 +343,26 @@ when the content of their inputs changes.
   Verilog 13 stops on a struct field of an array element in
   `search_control.sv` and on two-dimensional selects in `config_regs.sv`.
   It runs on netlists only.
-- Mutants: the main bench catches 27 of 30 and 18 of 20 in control, and
-  the extra fault run (a stuck-at cell bound into the kit's SRAM model)
-  adds the two BIST survivors, but an extra bench does not count at a
-  release. Survivor 6 (`ring_node` result path) is unobservable by
-  reasoning: `result_data`, `result_err` and `result_done` never reach an
-  output, about ten flip-flops of dead logic. Survivor 98 (`peak_stage`,
-  `previous` loaded every cycle) is equivalent by reasoning, and survivor
-  20 (`peak_stage` list merge) needs a preamble with seven local maxima,
-  six of them within 47 hypotheses, which 600,000 random hop words in the
-  reference model never gave. The mutated multiplexer (bit 1 of `merged_k`
-  stuck at 1, read in the mutated netlist) moves list slot 5 to slot 6, so
-  the fault reaches a report only when C7 or C8 becomes user 2, that is,
-  when C2 to C6 all lie within 47 hypotheses of C1. The large hop's term
-  repeats every 42.7 hypotheses, so by reasoning the smooth metric has at most three
-  maxima in that window; the other three would have to come from the
-  twiddle table's rounding. None of the three is proved.
+- Mutants: on S12's draw the main bench catches 27 of 30 and 18 of 20 in
+  control, and the extra fault run (a stuck-at cell bound into the kit's
+  SRAM model) adds one of the BIST survivors, but an extra bench does not
+  count at a release. Mutant 21 (bit 2 of the ETA of cell 4 level 2 stuck
+  at 0) survived on S11 and is caught since the random case's third phase
+  sets that bit in each level's ETA (run record R16). Survivor 6
+  (`ring_node` result path) is unobservable by reasoning: `result_data`,
+  `result_err` and `result_done` never reach an output, about ten
+  flip-flops of dead logic. Survivor 99 (`peak_stage`, `previous` loaded
+  every cycle, numbered 98 in release 1.0's draw) is equivalent by
+  reasoning, and survivor 20 (`peak_stage` list merge) needs a preamble
+  with seven local maxima, six of them within 47 hypotheses, which 600,000
+  random hop words in the reference model never gave. The mutated
+  multiplexer (bit 1 of `merged_k` stuck at 1, read in the mutated
+  netlist) moves list slot 5 to slot 6, so the fault reaches a report only
+  when C7 or C8 becomes user 2, that is, when C2 to C6 all lie within 47
+  hypotheses of C1. The large hop's term repeats every 42.7 hypotheses, so
+  by reasoning the smooth metric has at most three maxima in that window;
+  the other three would have to come from the twiddle table's rounding.
+  None of the three is proved.
 - The `jobs` run reaches the count in `hop_scheduler` of jobs raised and
   not yet in search control by sweeping the second job's raise over 21
   cycles against the first job's reports, with 3 cycles to spare on each
@@ -357,16 +371,7 @@ when the content of their inputs changes.
   job's last read, 15 to 16 from a raise to search control). A later change
   of those delays could move the hazard out of the sweep, and nothing at
   the ports would show it.
-- Power over the windows, probed on B4's detailed-route database (before
-  the ECO and fill, run record R16): the three BIST passes draw 165.13 mW,
-  80 mW of it in the macros, and on the power grid stage's 2.2 um
-  TopMetal2 straps their drop was 1.63% on VDD and 1.66% on VSS, over the
-  1.6% limit. The fill stage now widens the TopMetal2 straps to 8 um
-  (`flow/top_grid.tcl`, checked by `make check-top-grid` and
-  `check-top-grid-bad`), and the same probe with that step gives 0.67% and
-  0.68% for BIST and 0.62% and 0.57% for the measured search. These are
-  estimates on a database without the ECO cells and fill; the final figures
-  come from `make signoff` on B4's final database, not yet run.
+
 - The `occasions` run sweeps a LEVEL_CTRL write over beat offsets 6 to 19
   after the frame's B0 instead of 0 to 45, to save about 6 s of the
   bench's time. At the fixed ring phase that the run sets, the write meets
@@ -376,20 +381,21 @@ when the content of their inputs changes.
 - The timing models of release 1.0 were written with the functional
   SDC's `set_driving_cell` (sg13g2_buf_4 on every input, the clock ports
   too), which `write_timing_model` counts into the clock tree delay and
-  every clock-to-output arc. On this block at the clock tree stage that is
+  every clock-to-output arc. On that block at the clock tree stage that is
   0.40 ns of `clk`'s insertion and clock-to-output at slow and 0.12 ns at
   fast, and 0.14 and 0.04 ns on `ring_clk` (run V2, run record R14). A chip
   that drives the pins with its own cells would count a driver twice and
   read hold after the block's outputs better than it is. From dc2d8dd the
   models are written without the driving cells, and the writer fails if
   one is left (`make views-model-bad`, seen failing in V1 on the flow's
-  example design). It has not run on the final database; the block's
-  models are made again by the next full build (about nine and a half
-  hours), which run B2 has taken through ECO round 1 (run record R15).
+  example design). S12's views are the first block models written that
+  way.
 - `clk` runs 1.1 mm from its pin on the north edge to the register tree's
-  root buffer near the core's middle without a buffer, so the pin carries
-  0.25 pF (V2). The chip's clock driver sees that load; a root buffer at
-  the pin would take it off, at the cost of a new tree and routing.
+  root buffer near the core's middle without a buffer, so the pin carried
+  0.25 pF on release 1.0's clock tree stage (V2); B4 has the same
+  floorplan and tree settings, and the load was not measured again. The
+  chip's clock driver sees that load; a root buffer at the pin would take
+  it off, at the cost of a new tree and routing.
 - One level only, so flat timing across a hierarchy does not apply.
 
 ## Sign-off tool
