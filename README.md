@@ -47,7 +47,9 @@ channels sized from their mouth nets, and one open band along the north
 edge holds every port. The design is placed, its clock tree built and
 routed, then repaired on its routed parasitics by the ECO stage in eleven
 rounds, each routed again incrementally (run records R9 to R12 and R16),
-filled and streamed.
+filled and streamed. Every ECO and metal change of B4 is a stage that
+`make` runs (`flow/backend.mk`); release 1.0's layout had no hand patch,
+so no script is left outside the build.
 
 ## Targets and results
 
