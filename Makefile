@@ -89,7 +89,8 @@ test:
 
 # SIGN-OFF
 # The full run, the BIST run's power for the decap rule, the project's own
-# layout, scan and reset checks, the density figures of the streamed GDS,
+# layout, scan and reset checks, the density figures and the strict antenna
+# check of the streamed GDS,
 # the spare-cell map, the hand-off views with their read-back checks, and
 # the layout picture, all from the one final database. The clock tree check
 # reads the routed SPEF of each corner that the fill stage writes. Every step
@@ -100,7 +101,7 @@ signoff: $(FLOW_DIR)/final.gds
 	status=0; \
 	signoff run signoff/solent_prd.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/solent_prd_bist.toml --only power,ir -j 8 || status=1; \
-	$(MAKE) -k check-layout check-scan check-reset density-report spare-map views check-views picture \
+	$(MAKE) -k check-layout check-scan check-reset density-report check-antenna-gds spare-map views check-views picture \
 		LAYOUT_SPEF=$(FLOW_DIR)/final.spef || status=1; \
 	exit $$status
 

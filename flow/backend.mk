@@ -11,7 +11,10 @@ $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/spares.odb
 # ROUTING
 route: $(FLOW_DIR)/detail_route.odb
 
-$(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/cts.odb
+# A diode beside each SRAM input and each gate that an SRAM output drives
+# (flow/macro_diodes.tcl), before global routing.
+$(FLOW_DIR)/macro_diodes.odb: $(FLOW_DIR)/cts.odb
+$(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/macro_diodes.odb
 $(FLOW_DIR)/detail_route.odb: $(FLOW_DIR)/global_route.odb
 
 # ECO ON ROUTED PARASITICS

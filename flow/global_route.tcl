@@ -1,6 +1,6 @@
 source flow/load.tcl
 set ::clock_tree_built 1
-load_stage cts.odb
+load_stage macro_diodes.odb
 set reports $::env(FLOW_DIR)/reports
 
 # ROUTING RESOURCES

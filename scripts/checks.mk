@@ -15,9 +15,10 @@ decap_check = $(CHECK_OPENROAD) -python scripts/check_decap.py --db $(1) $(2) $(
 expect_fail = ! $(1) 2>&1 | tee $(CHECK_WORK)/$(2).log && grep -q '^FAIL:' $(CHECK_WORK)/$(2).log \
 	&& grep -q '$(3)' $(CHECK_WORK)/$(2).log
 
-.PHONY: check-layout check-utilization check-clock-tree check-taps check-decap check-spares
+.PHONY: check-layout check-utilization check-clock-tree check-taps check-decap check-spares check-macro-diodes
 .PHONY: check-top-grid check-top-grid-bad
 .PHONY: check-layout-bad check-utilization-bad check-clock-tree-bad check-taps-bad check-decap-bad check-spares-bad
+.PHONY: check-macro-diodes-bad
 
 check-utilization:
 	$(call layout_check,utilization,$(LAYOUT_DB))
@@ -34,6 +35,9 @@ check-decap:
 check-spares:
 	$(call layout_check,spares,$(LAYOUT_DB))
 
+check-macro-diodes:
+	$(call layout_check,macro_diodes,$(LAYOUT_DB))
+
 # Every check runs even when an earlier one fails.
 check-layout:
 	status=0; \
@@ -42,6 +46,7 @@ check-layout:
 	$(call layout_check,taps,$(LAYOUT_DB)) || status=1; \
 	$(call decap_check,$(LAYOUT_DB),$(WORKLOAD_REPORT),$(BIST_REPORT)) || status=1; \
 	$(call layout_check,spares,$(LAYOUT_DB)) || status=1; \
+	$(call layout_check,macro_diodes,$(LAYOUT_DB)) || status=1; \
 	exit $$status
 
 # BAD INPUTS
@@ -181,7 +186,26 @@ check-spares-bad: | $(CHECK_WORK)
 	$(CHECK_OPENROAD) -python $(CHECK_WORK)/spare_group_removed.py $(LAYOUT_DB) $(CHECK_WORK)/spares_bad.odb
 	$(call expect_fail,$(call layout_check,spares,$(CHECK_WORK)/spares_bad.odb),spares_bad,has no spare group within)
 
-check-layout-bad: check-utilization-bad check-clock-tree-bad check-taps-bad check-decap-bad check-spares-bad
+define MACRO_DIODE_REMOVED
+import odb, sys
+db = odb.dbDatabase.create()
+odb.read_db(db, sys.argv[1])
+block = db.getChip().getBlock()
+diode = next(inst for inst in block.getInsts() if inst.getName().startswith("macro_diode_"))
+pin = diode.findITerm("A")
+print(f"{diode.getName()} on {pin.getNet().getName()} removed")
+odb.dbInst.destroy(diode)
+odb.write_db(db, sys.argv[2])
+endef
+export MACRO_DIODE_REMOVED
+
+# Expected to fail: the first diode that flow/macro_diodes.tcl placed is removed.
+check-macro-diodes-bad: | $(CHECK_WORK)
+	printf '%s\n' "$$MACRO_DIODE_REMOVED" > $(CHECK_WORK)/macro_diode_removed.py
+	$(CHECK_OPENROAD) -python $(CHECK_WORK)/macro_diode_removed.py $(LAYOUT_DB) $(CHECK_WORK)/macro_diodes_bad.odb
+	$(call expect_fail,$(call layout_check,macro_diodes,$(CHECK_WORK)/macro_diodes_bad.odb),macro_diodes_bad,without a diode within)
+
+check-layout-bad: check-utilization-bad check-clock-tree-bad check-taps-bad check-decap-bad check-spares-bad check-macro-diodes-bad
 
 # DENSITY FIGURES
 # Global and per-window density of every layer that the kit's density deck
@@ -216,3 +240,32 @@ density-report-bad: | $(CHECK_WORK)
 	$(PYTHON_EXE) $(CHECK_WORK)/metal2_fill_removed.py $(DENSITY_GDS) $(CHECK_WORK)/density_bad.gds
 	$(call expect_fail,$(PYTHON_EXE) scripts/density_windows.py --gds $(CHECK_WORK)/density_bad.gds \
 		--out $(CHECK_WORK)/density_bad --threads $(DENSITY_THREADS),density_bad,^FAIL: Metal2)
+
+# ANTENNAS IN THE GDS
+# The antenna ratio of every gate on the whole streamed GDS, the SRAMs' own
+# metal and gates included, from the kit's antenna deck made strict at run
+# time, so that a diode counts only from the metal that joins it
+# (scripts/antenna_gds.py says how).
+ANTENNA_GDS ?= $(FLOW_DIR)/final.gds
+ANTENNA_DIR ?= $(FLOW_DIR)/antenna
+ANTENNA_THREADS ?= 8
+
+.PHONY: check-antenna-gds check-antenna-gds-bad
+
+check-antenna-gds:
+	$(PYTHON_EXE) scripts/antenna_gds.py --gds $(ANTENNA_GDS) --out $(ANTENNA_DIR) --threads $(ANTENNA_THREADS)
+
+# On small layouts made by scripts/antenna_test_gds.py: a gate joined to a
+# large Metal1 plate fails with no diode and with a diode that only Metal2
+# joins (which the kit's own deck passes), and passes with a diode that
+# Metal1 joins.
+check-antenna-gds-bad: | $(CHECK_WORK)
+	for mode in plate diode above; do \
+		$(PYTHON_EXE) scripts/antenna_test_gds.py $$mode $(CHECK_WORK)/antenna_$$mode.gds || exit 1; \
+	done
+	$(call expect_fail,$(PYTHON_EXE) scripts/antenna_gds.py --gds $(CHECK_WORK)/antenna_plate.gds \
+		--top antenna_test --out $(CHECK_WORK)/antenna_plate --threads 2,antenna_plate,over the antenna ratio 220.* on Metal1)
+	$(call expect_fail,$(PYTHON_EXE) scripts/antenna_gds.py --gds $(CHECK_WORK)/antenna_above.gds \
+		--top antenna_test --out $(CHECK_WORK)/antenna_above --threads 2,antenna_above,over the antenna ratio 220.* on Metal1)
+	$(PYTHON_EXE) scripts/antenna_gds.py --gds $(CHECK_WORK)/antenna_diode.gds \
+		--top antenna_test --out $(CHECK_WORK)/antenna_diode --threads 2

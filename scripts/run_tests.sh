@@ -68,5 +68,8 @@ step scan_bad make FLOW_DIR="$FLOW_DIR" SCAN_DB="$FLOW_DIR/scan_stitch.odb" SCAN
 step reset make FLOW_DIR="$FLOW_DIR" RESET_DB="$FLOW_DIR/scan_stitch.odb" RESET_DIR=build/reset_x check-reset
 step reset_bad make FLOW_DIR="$FLOW_DIR" RESET_DB="$FLOW_DIR/scan_stitch.odb" RESET_DIR=build/reset_x check-reset-bad
 
+# THE GDS ANTENNA CHECK ON SMALL LAYOUTS WITH AND WITHOUT A DIODE
+step antenna_gds_bad make FLOW_DIR="$FLOW_DIR" check-antenna-gds-bad
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
