@@ -13,6 +13,8 @@ route: $(FLOW_DIR)/detail_route.odb
 
 # A diode beside each SRAM input and each gate that an SRAM output drives
 # (flow/macro_diodes.tcl), before global routing.
+$(FLOW_DIR)/stamps/macro_diodes.sum $(FLOW_DIR)/stamps/global_route.sum: FORCE
+	@scripts/stamp.sh $@ flow/$(basename $(notdir $@)).tcl flow/macro_diodes_lib.tcl flow/load.tcl flow/layer_rc.tcl flow/config.mk $(SDC_FILE) $(FLOW_SDC)
 $(FLOW_DIR)/macro_diodes.odb: $(FLOW_DIR)/cts.odb
 $(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/macro_diodes.odb
 $(FLOW_DIR)/detail_route.odb: $(FLOW_DIR)/global_route.odb
@@ -53,10 +55,10 @@ $(FLOW_DIR)/stamps/eco_switch: FORCE
 	@mkdir -p $(@D); echo "ECO=$(ECO) ECO_ROUNDS=$(ECO_ROUNDS)" | cmp -s - $@ || echo "ECO=$(ECO) ECO_ROUNDS=$(ECO_ROUNDS)" > $@
 
 $(FLOW_DIR)/stamps/eco.sum: FORCE
-	@scripts/stamp.sh $@ flow/eco.tcl flow/parasitics.tcl flow/extract.tcl flow/load.tcl flow/layer_rc.tcl flow/config.mk $(SDC_FILE) $(FLOW_SDC)
+	@scripts/stamp.sh $@ flow/eco.tcl flow/macro_diodes_lib.tcl flow/parasitics.tcl flow/extract.tcl flow/load.tcl flow/layer_rc.tcl flow/config.mk $(SDC_FILE) $(FLOW_SDC)
 
 $(FLOW_DIR)/stamps/eco_size.sum: FORCE
-	@scripts/stamp.sh $@ flow/eco_size.tcl flow/parasitics.tcl flow/extract.tcl flow/load.tcl flow/layer_rc.tcl flow/config.mk $(SDC_FILE) $(FLOW_SDC)
+	@scripts/stamp.sh $@ flow/eco_size.tcl flow/macro_diodes_lib.tcl flow/parasitics.tcl flow/extract.tcl flow/load.tcl flow/layer_rc.tcl flow/config.mk $(SDC_FILE) $(FLOW_SDC)
 
 $(FLOW_DIR)/stamps/eco_diodes: FORCE
 	@mkdir -p $(@D); echo "ECO_DIODE_ROUNDS=$(ECO_DIODE_ROUNDS)" | cmp -s - $@ || echo "ECO_DIODE_ROUNDS=$(ECO_DIODE_ROUNDS)" > $@

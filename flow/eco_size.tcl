@@ -385,6 +385,17 @@ check_placement -verbose
 # an unreadable name in the directory make runs from (run record R10).
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion_incremental.rpt
 
+# MACRO DIODES
+# Each diode follows its SRAM pin to the net that the edits above gave it,
+# and goes back beside it where it was left far away; a gate that an SRAM
+# output now drives gets one (flow/macro_diodes_lib.tcl). The nets that
+# change are routed again below with the rest.
+source flow/macro_diodes_lib.tcl
+global_route -start_incremental
+macro_diodes_log eco [macro_diodes_update]
+check_placement -verbose
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion_diodes.rpt
+
 # WIRES TO REROUTE
 set moved 0
 foreach inst [$block getInsts] {

@@ -58,6 +58,15 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
 
+# MACRO DIODES
+# The repairs above put buffers in front of some SRAM pins and split the
+# BIST data nets anew, which leaves diodes on other nets than their pins
+# (64 pins without a diode within 40 um on B5's first global route). Each
+# diode follows its pin, and goes back beside it where it was left far away
+# (flow/macro_diodes_lib.tcl); the full route below takes them in.
+source flow/macro_diodes_lib.tcl
+macro_diodes_log global_route [macro_diodes_update]
+
 global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $reports/global_route_congestion_final.rpt -verbose
 
 # ANTENNAS
