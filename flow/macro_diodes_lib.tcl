@@ -81,9 +81,54 @@ proc macro_diode_distance {diode iterm} {
        + abs(([$a yMin] + [$a yMax]) - ([$b yMin] + [$b yMax]))) / 2.0 / $dbu}
 }
 
+# The repairs can give a group of diodes a buffer of their own. Once the
+# diodes have followed their pins, such a buffer drives nothing: it is
+# removed with its net, and so is a buffer or inverter that the removal
+# leaves driving nothing in turn. Returns the count removed.
+proc macro_diode_sweep {nets} {
+  # nets: names of the nets that diodes left
+  set block [ord::get_db_block]
+  set removed 0
+  while {[llength $nets] > 0} {
+    set net [$block findNet [lindex $nets 0]]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set drivers {}
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers $iterm
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || [llength [$net getBTerms]] > 0 || [llength $drivers] != 1} {
+      continue
+    }
+    set inst [[lindex $drivers 0] getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sg13g2_(buf|inv)_\d+$} $master] || [$inst isDoNotTouch] || [$net isDoNotTouch]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [[$iterm getNet] getName]
+      }
+    }
+    puts "Macro diodes: [$inst getName] ($master) drives nothing once its diodes followed their pins, removed with [$net getName]"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+  }
+  return $removed
+}
+
 # Returns a dict: targets, created, followed (reconnected to the pin's net),
 # moved (placed beside the pin again), kept, unused (diodes whose pin no
-# longer needs one; they stay where they are, on their nets).
+# longer needs one; they stay where they are, on their nets), removed
+# (buffers left driving nothing).
 proc macro_diodes_update {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -100,8 +145,9 @@ proc macro_diodes_update {} {
       }
     }
   }
-  set counts [dict create targets 0 created 0 followed 0 moved 0 kept 0 unused 0]
+  set counts [dict create targets 0 created 0 followed 0 moved 0 kept 0 unused 0 removed 0]
   set placed {}
+  set left_nets {}
   set used [dict create]
   foreach target [macro_diode_targets] {
     lassign $target kind iterm tx ty
@@ -114,6 +160,9 @@ proc macro_diodes_update {} {
       dict set used $pin 1
       set a [$inst findITerm A]
       if {[$a getNet] ne [$iterm getNet]} {
+        if {[$a getNet] ne "NULL"} {
+          lappend left_nets [[$a getNet] getName]
+        }
         $a disconnect
         $a connect [$iterm getNet]
         dict incr counts followed
@@ -145,6 +194,7 @@ proc macro_diodes_update {} {
     }
   }
   dict set counts unused $unused
+  dict set counts removed [macro_diode_sweep $left_nets]
   if {[llength $placed] > 0} {
     set locked {}
     foreach inst [$block getInsts] {
@@ -188,7 +238,7 @@ proc macro_diode_distances {} {
 }
 
 proc macro_diodes_log {stage counts} {
-  puts [format "Macro diodes (%s): %d pins guarded; %d diodes created, %d followed their pin to a new net, %d moved back beside it, %d kept, %d no longer needed" \
+  puts [format "Macro diodes (%s): %d pins guarded; %d diodes created, %d followed their pin to a new net, %d moved back beside it, %d kept, %d no longer needed; %d buffers left driving nothing removed" \
     $stage [dict get $counts targets] [dict get $counts created] [dict get $counts followed] \
-    [dict get $counts moved] [dict get $counts kept] [dict get $counts unused]]
+    [dict get $counts moved] [dict get $counts kept] [dict get $counts unused] [dict get $counts removed]]
 }
