@@ -8,12 +8,16 @@ TopMetal2 taps. Everything below is what the chip needs from the block and
 what it must give it. The views are built from the final database by
 ``make views`` (section Views).
 
-The final database of run B4 is signed off. ``make signoff`` (run S12, run
-record R16) ended SIGNOFF PASS, with timing met at every corner in both
-modes (setup +0.086 ns at slow, hold +0.024 ns at fast), no antenna net,
-and DRC and LVS clean. The views are built from that database by the same
-``make signoff``. The README lists the open items. Figures below name the
-run that made them.
+The final database of run B4, release 1.1's, passed ``make signoff`` (run
+S12, run record R16): SIGNOFF PASS, with timing met at every corner in both
+modes (setup +0.086 ns at slow, hold +0.024 ns at fast), no antenna net as
+sign-off reads the rule, and DRC and LVS clean. Sign-off reads each SRAM as
+an abstract, though, and the antenna rule read with the SRAMs' own metal
+and gates, with a diode counting only from the metal that joins it, was
+not run on B4 (README, section Status). The layout is being made again with
+a diode beside every SRAM pin (run B5, run record R17), and the views of B4
+are not for tapeout until it is signed off. The README lists the open
+items. Figures below are B4's and name the run that made them.
 
 Interfaces
 ----------

@@ -87,3 +87,8 @@ b4e10,2026-12-28,bc457e2,eco_round_10,0.123,0.00,0.050,,0,
 b4e11,2026-12-28,bc457e2,eco_round_11,0.095,0.00,0.050,,0,
 s12,2026-12-28,eaa0144,signoff,0.086,0.00,0.024,0,0,1696549
 s13,2026-12-28,1e7131c,signoff_release,0.086,0.00,0.024,0,0,1696549
+b5p,2026-12-28,d420fad,detail_place,0.03,0.00,,,,
+b5c,2026-12-28,d420fad,cts,0.008,0.00,0.036,,,
+b5m,2026-12-28,2015872,macro_diodes,-0.010,-0.15,0.040,,,
+b5g,2026-12-28,2015872,global_route,-0.531,-2.57,0.040,0,,
+b5d,2026-12-28,2015872,detail_route,-0.586,-5.24,-0.032,,0,

@@ -13,17 +13,30 @@ in IHP SG13G2 at 140 MHz, with twelve single-port SRAMs.
 
 ## Status
 
-**The mended design is signed off at eaa0144 (run S12).** `make signoff
-SIGNOFF_ARGS=--record` there ended SIGNOFF PASS, and every project check
-passed on the final database of run B4, the mended RTL laid out again
-(run record R16). It ran in the main checkout with no uncommitted change,
-over the kept build folder, whose stages `make` took up by the content
-stamps of their inputs. The release bars, `make release` at 1e7131c (run
-S13), whose one change from eaa0144 is S12's record in `runs/signoff.csv`,
-then ended SIGNOFF PASS with nothing open and all 21 recorded figures
-within 2%. Release 1.1 is the commit that records both runs, tagged
-`v1.1`; the commits from eaa0144 to it change records and documents only.
-`signoff/pending` is empty.
+**No layout is signed off at this commit.** Release 1.1 (tagged `v1.1`)
+signed off B4's final database at eaa0144 (run S12, SIGNOFF PASS, every
+project check passing) and passed the release bars at 1e7131c (run S13),
+but those checks do not read the antenna rule where a net meets an SRAM.
+Sign-off's antenna group and the flow's `check_antennas` see each SRAM as
+an abstract, with no metal or gate inside, and the kit's own antenna deck,
+which does read the macros in the GDS, counts a diode that only a higher
+metal joins. Read with the SRAMs' own metal and gates, and with a diode
+counting only from the metal that joins it, nets into SRAM inputs can break
+the ratio of 200 while all of those checks pass. B4's GDS was not kept on
+this machine, so that reading has not been run on it here, and release
+1.1's layout is not claimed clean of it.
+
+The flow now puts an sg13g2_antennanp beside each of the 3,000 SRAM inputs
+and each of the 672 gates that SRAM outputs drive, between the clock tree
+and global routing (`flow/macro_diodes.tcl`), and keeps each diode with
+its pin through the repairs of global routing and of every ECO round
+(`flow/macro_diodes_lib.tcl`). `make signoff` now also runs the kit's
+antenna deck made strict at run time on the whole streamed GDS (`make
+check-antenna-gds`, `scripts/antenna_gds.py`), and `make check-layout`
+checks that every such pin has a diode within 40 um. The layout is being
+made again with the diodes, from synthesis in an empty build folder (run
+B5, run record R17); the section Run history says how far it has come.
+Until B5 is signed off, the figures below are B4's, release 1.1's.
 
 Four RTL defects of release 1.0 (commit 371c643, tagged `v1.0`) are
 mended in 6d71375, each shown by a bench run that fails on release 1.0 and
@@ -44,8 +57,9 @@ decap need. The fill stage widens the TopMetal2 straps to 8 um
 The RTL is frozen but for those mends. The floorplan is built round the
 data flow (run record R7): the strip columns stand on the south edge with
 channels sized from their mouth nets, and one open band along the north
-edge holds every port. The design is placed, its clock tree built and
-routed, then repaired on its routed parasitics by the ECO stage in eleven
+edge holds every port. The design is placed, its clock tree built, a
+diode put beside each SRAM pin and each gate that an SRAM output drives,
+and routed, then repaired on its routed parasitics by the ECO stage in eleven
 rounds, each routed again incrementally (run records R9 to R12 and R16),
 filled and streamed. Every ECO and metal change of B4 is a stage that
 `make` runs (`flow/backend.mk`); release 1.0's layout had no hand patch,
@@ -81,7 +95,7 @@ global route stages. Run record R16 gives the report lines.
 | spares | every cell within 150 um of a group | 120 groups, 1,320 cells; every one of 101,984 cells within 150 um, the farthest 143.3 um | S12 |
 | supply taps | five per rail on TopMetal2 | five per rail, each 10 x 8 um; grid passes | S12 |
 | routing | Metal2 to Metal5 signals, no overflow | no overflow at global route; 0 router violations, 6.105 m of wire | B4g, S12 |
-| antenna | clean | 0 nets | S12 |
+| antenna | clean | 0 nets over the ratio by sign-off's antenna group and the flow's `check_antennas`, which see the SRAMs as abstracts; the strict GDS check, with the SRAMs' own metal and gates, was not run on B4 (section Status) | S12 |
 | power, static IR drop | 1.6% at the power of each window | measured search 111.69 mW, drop 0.62% on VDD and 0.57% on VSS; BIST passes 165.16 mW, 0.67% and 0.68% | S12 |
 | RTL register match | every register paired | rtl and equiv pass; 21 of 38,280 compare points rest on 20,000 random cycles, not on a proof | S12 |
 | DRC, LVS, fill | clean | DRC passes on the whole streamed GDS with the project's fill: the kit's main and extra rules, 862 in all, and its density rules. The SRAMs are the kit's black boxes. LVS passes: 330,687 instances, 103,481 nets and 160 ports, with spare and decap cells | S12 |
@@ -94,8 +108,8 @@ global route stages. Run record R16 gives the report lines.
 ## Closed and open
 
 Closed, on B4's final database: timing in func and shift at every corner,
-hold, clocks and the strip lead, slew, capacitance and fanout, antenna,
-routing, DRC with the kit's extra and density rules, LVS, spares, scan,
+hold, clocks and the strip lead, slew, capacitance and fanout, the antenna
+rule as sign-off reads it, routing, DRC with the kit's extra and density rules, LVS, spares, scan,
 reset, the gate-level runs on the new final netlist, power and static IR
 drop over both windows, decap at the BIST passes' peak current, coverage,
 mutants, the register match, the hand-off views, the floorplan's goals
@@ -103,8 +117,9 @@ mutants, the register match, the hand-off views, the floorplan's goals
 signoff` of one commit ending SIGNOFF PASS with every project check
 passing (S12), then the release bars (S13).
 
-Open: the weaknesses listed under Open items below (setup margin +0.086
-ns, the ECO's round structure and its lack of a stop on slew misses,
+Open: the antenna rule at the SRAMs' pins, read with the macros' own metal
+and gates (section Status), until B5 is signed off, and the weaknesses
+listed under Open items below (setup margin +0.086 ns, the ECO's round structure and its lack of a stop on slew misses,
 two-user resolution, the size against the requirement's estimate, the
 mutants that no test kills, and what sign-off's own notes say it left out
 or estimated).
@@ -151,7 +166,9 @@ at bc457e2 (runs.csv rows b4e1 to b4e11). S11 is `make signoff` with
 electrical on slew at three strip inputs per corner and was stopped in
 its DRC group; rounds 10 and 11 mend those. S12 is `make signoff` with
 `--record` at eaa0144 on round 11's filled database, and S13 the release
-bars at 1e7131c, which commits S12's record.
+bars at 1e7131c, which commits S12's record. B5 lays the same RTL out
+again from synthesis in an empty build folder, with a diode beside each
+SRAM pin and each gate that an SRAM output drives (run record R17).
 
 ## RTL freeze
 
@@ -196,13 +213,14 @@ runs the model tests.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command of CI: model tests, sign-off of lock, design, bench, mutants and coverage, the flow through global placement, the early sign-off, the floorplan check, the fill stage's TopMetal2 step on the power grid stage's database, the scan shift and the four-state reset run |
+| `make test` | the test command of CI: model tests, sign-off of lock, design, bench, mutants and coverage, the flow through global placement, the early sign-off, the floorplan check, the fill stage's TopMetal2 step on the power grid stage's database, the scan shift, the four-state reset run, and the strict antenna check on its small test layouts |
 | `python3 model/gen_cases.py` | regenerates every test case |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each saving its database in `build/flow/` |
 | `make cts`, `make route`, `make eco`, `make finish`, `make gds` | the later stages; `make eco` repairs on routed parasitics and routes again ahead of fill, and `ECO=0` leaves it out |
-| `make check-layout`, `make check-scan`, `make check-reset`, `make check-top-grid` | the project's own checks (each with a `-bad` target) |
+| `make check-layout`, `make check-scan`, `make check-reset`, `make check-top-grid` | the project's own checks (each with a `-bad` target); `check-layout` includes `check-macro-diodes`, a diode within 40 um of each SRAM input and of each gate that an SRAM output drives |
+| `make check-antenna-gds` | the antenna ratio of every gate on the streamed GDS, the SRAMs' own metal and gates included, from the kit's antenna deck made strict at run time so that a diode counts only from the metal that joins it (`scripts/antenna_gds.py`; `check-antenna-gds-bad` runs it on small test layouts made by `scripts/antenna_test_gds.py`) |
 | `make density-report` | global and per-window density of each layer on the streamed GDS, from the kit's density deck, against the kit's limits (with a `-bad` target) |
-| `make signoff` | the full sign-off run, the BIST run's power and IR, the project's checks, the density figures, the spare-cell map, the views with their read-back checks and the layout picture |
+| `make signoff` | the full sign-off run, the BIST run's power and IR, the project's checks, the density figures, the strict antenna check of the GDS, the spare-cell map, the views with their read-back checks and the layout picture |
 | `make views`, `make check-views` | the hand-off views from the final database and their read-back (bad inputs: `check-views-bad`, `views-model-bad`) |
 | `make release` | the release bars on the same database, once `make signoff SIGNOFF_ARGS=--record` has written the record and it is committed (signoff refuses both in one run) |
 
@@ -211,6 +229,21 @@ when the content of their inputs changes.
 
 ## Open items
 
+- The antenna rule at the SRAMs' pins: release 1.1's layout (B4) was
+  signed off without a reading of the macros' own metal and gates, and
+  has not been read so here (section Status). B5, made with the diodes, is
+  not yet through its ECO, fill and sign-off (run record R17). On B5's
+  detailed route database the strict check found no SRAM input and no
+  gate inside an SRAM over the ratio; it failed on one gate at 371.8, on
+  the one net that `check_antennas` also leaves there for the ECO's diode
+  rounds, and listed two gates at 200.9 and 200.0 as standing. The strict
+  check lets a gate's cumulative metal ratio up to 220 stand against the
+  kit's 200 and lists each such gate; it takes over half an hour on the
+  whole GDS.
+- B5's ECO rounds run the scripts of B4's eleven rounds, with the diode
+  update added to their edits; rounds whose causes B4 showed (rounds 9 to
+  11) may have nothing to do on B5, and a diode round with none to place
+  copies the round before.
 - A build takes about ten hours from synthesis to the end of sign-off,
   so builds are run in parts, `make` taking up each stage where the last
   part ended by the content stamps of its inputs (run records R12, R13 and
