@@ -136,5 +136,24 @@ No gate inside an SRAM and no SRAM input is over the ratio. On B5's global
 route database, with cells, macros and supplies but no signal wires, the
 same check found no gate over 200.
 
-Open at this record: B5's ECO rounds, fill, and ``make signoff`` with the
-strict check on the final GDS. ECO round 1 began at 00:41 on 29 December.
+ECO round 1 on B5
+-----------------
+
+``make`` at ddaa16b, from 00:41 to 01:45 on 29 December (64 minutes; B4's
+took 65): 13 cells up-sized, 2 pin swaps, 150 hold buffers and 10 strip
+input buffers. The diode update in the edit step moved the diodes of those
+10 strip inputs to the buffers' output nets (``10 followed their pin to a
+new net``) and removed nothing. 2,817 nets were routed again; the route's
+three passes ended with 37, 15 (in its report) and 0 violations.
+
+=================  =====================================  =============================
+figure             B5 round 1                             B4 round 1
+=================  =====================================  =============================
+slow setup         -0.026 ns, TNS -0.13                   +0.026 ns, TNS 0
+hold               +0.148 ns slow, +0.021 ns fast         +0.146, +0.014 ns
+antenna nets       25 (``check_antennas``)                37
+router violations  0                                      0
+=================  =====================================  =============================
+
+Open at this record: B5's ECO rounds 2 to 11, fill, and ``make signoff``
+with the strict check on the final GDS.

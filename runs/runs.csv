@@ -92,3 +92,4 @@ b5c,2026-12-28,d420fad,cts,0.008,0.00,0.036,,,
 b5m,2026-12-28,2015872,macro_diodes,-0.010,-0.15,0.040,,,
 b5g,2026-12-28,2015872,global_route,-0.531,-2.57,0.040,0,,
 b5d,2026-12-28,2015872,detail_route,-0.586,-5.24,-0.032,,0,
+b5e1,2026-12-29,ddaa16b,eco_round_1,-0.026,-0.13,0.021,,0,

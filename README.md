@@ -168,7 +168,9 @@ its DRC group; rounds 10 and 11 mend those. S12 is `make signoff` with
 `--record` at eaa0144 on round 11's filled database, and S13 the release
 bars at 1e7131c, which commits S12's record. B5 lays the same RTL out
 again from synthesis in an empty build folder, with a diode beside each
-SRAM pin and each gate that an SRAM output drives (run record R17).
+SRAM pin and each gate that an SRAM output drives (run record R17): its
+detailed route at 2015872 and ECO round 1 at ddaa16b (runs.csv rows b5p
+to b5e1); rounds 2 to 11, fill and sign-off are still to run.
 
 ## RTL freeze
 
