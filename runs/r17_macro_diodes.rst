@@ -155,5 +155,56 @@ antenna nets       25 (``check_antennas``)                37
 router violations  0                                      0
 =================  =====================================  =============================
 
-Open at this record: B5's ECO rounds 2 to 11, fill, and ``make signoff``
+B6: B5 made again
+-----------------
+
+The build folder that held B5's databases was gone from the machine, so
+B6 is ``make build/flow/final.gds`` at 8150919 in an empty build folder.
+Its flow inputs are B5's: the commits after 2015872 change records only.
+Every stage's figures equal B5's to the last digit that the reports give:
+
+=================  ==========================================================
+stage              B6 (the same as B5)
+=================  ==========================================================
+detailed place     slow setup +0.03 ns
+clock tree         slow +0.008, hold +0.138 ns; fast hold +0.036 ns
+macro diodes       3,672 diodes (3,000 at SRAM inputs, 672 at gates that
+                   SRAM outputs drive), mean 17.8 um from the pin, largest
+                   30.4 um; slow -0.010 ns, TNS -0.15; fast hold +0.040 ns
+global route       no overflow; 0 antenna nets; slow -0.531 ns, TNS -2.57;
+                   fast hold +0.040 ns
+detailed route     0 violations; 1 antenna net (``net45249``); slow -0.586
+                   ns, TNS -5.24; fast hold -0.032 ns (TNS -0.17)
+ECO round 1        0 violations; 25 antenna nets; slow -0.026 ns, TNS
+                   -0.13; fast hold +0.021 ns; 150 hold buffers, 10 strip
+                   input buffers whose diodes followed their pins
+=================  ==========================================================
+
+Times on this machine, 29 December: synthesis to detailed placement 03:06
+to 03:17, the spares and the tree to 03:27, the diode stage to 03:29,
+global route to 03:59,
+detailed route to 06:01 (2 hours 2 minutes, against 1 hour 35 minutes for
+B5), and ECO round 1 to 07:23 (82 minutes, against 64).
+
+B6's rounds 2 and 3, by the same ``make``, on this machine:
+
+=================  =====================================  =============================
+figure             B6 round 2 (07:23 to 08:03)            B6 round 3 (08:03 to 08:26)
+=================  =====================================  =============================
+edits              6 up-sized, 2 pin swaps, 6 strip       9 diodes on the 6 nets that
+                   input buffers whose diodes followed    round 2 left over the ratio
+                   their pins, no hold buffer; 69
+                   diodes on the 25 nets that round 1
+                   left over the ratio
+slow setup         -0.099 ns, TNS -0.61                   -0.077 ns, TNS -0.57
+hold               +0.141 ns slow, +0.031 ns fast         +0.141, +0.032 ns
+antenna nets       6 (``check_antennas``)                 0
+router violations  0                                      0
+=================  =====================================  =============================
+
+B4's rounds 2 and 3 ended at -0.189 and -0.197 ns (runs.csv rows b4e2 and
+b4e3), and its round 4 took setup back over zero. B6's round 4 began at
+08:26 (4 strip input buffers, 4 up-sized, 4 hold buffers).
+
+Open at this record: B6's ECO rounds 4 to 11, fill, and ``make signoff``
 with the strict check on the final GDS.

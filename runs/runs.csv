@@ -93,3 +93,11 @@ b5m,2026-12-28,2015872,macro_diodes,-0.010,-0.15,0.040,,,
 b5g,2026-12-28,2015872,global_route,-0.531,-2.57,0.040,0,,
 b5d,2026-12-28,2015872,detail_route,-0.586,-5.24,-0.032,,0,
 b5e1,2026-12-29,ddaa16b,eco_round_1,-0.026,-0.13,0.021,,0,
+b6p,2026-12-29,8150919,detail_place,0.03,0.00,,,,
+b6c,2026-12-29,8150919,cts,0.008,0.00,0.036,,,
+b6m,2026-12-29,8150919,macro_diodes,-0.010,-0.15,0.040,,,
+b6g,2026-12-29,8150919,global_route,-0.531,-2.57,0.040,0,,
+b6d,2026-12-29,8150919,detail_route,-0.586,-5.24,-0.032,,0,
+b6e1,2026-12-29,8150919,eco_round_1,-0.026,-0.13,0.021,,0,
+b6e2,2026-12-29,8150919,eco_round_2,-0.099,-0.61,0.031,,0,
+b6e3,2026-12-29,8150919,eco_round_3,-0.077,-0.57,0.032,,0,

@@ -34,9 +34,10 @@ its pin through the repairs of global routing and of every ECO round
 antenna deck made strict at run time on the whole streamed GDS (`make
 check-antenna-gds`, `scripts/antenna_gds.py`), and `make check-layout`
 checks that every such pin has a diode within 40 um. The layout is being
-made again with the diodes, from synthesis in an empty build folder (run
-B5, run record R17); the section Run history says how far it has come.
-Until B5 is signed off, the figures below are B4's, release 1.1's.
+made again with the diodes, from synthesis in an empty build folder (runs
+B5 and B6, run record R17; B6 is B5 made again on a new machine and equals
+it stage by stage); the section Run history says how far it has come.
+Until that layout is signed off, the figures below are B4's, release 1.1's.
 
 Four RTL defects of release 1.0 (commit 371c643, tagged `v1.0`) are
 mended in 6d71375, each shown by a bench run that fails on release 1.0 and
@@ -118,7 +119,7 @@ signoff` of one commit ending SIGNOFF PASS with every project check
 passing (S12), then the release bars (S13).
 
 Open: the antenna rule at the SRAMs' pins, read with the macros' own metal
-and gates (section Status), until B5 is signed off, and the weaknesses
+and gates (section Status), until B6 is signed off, and the weaknesses
 listed under Open items below (setup margin +0.086 ns, the ECO's round structure and its lack of a stop on slew misses,
 two-user resolution, the size against the requirement's estimate, the
 mutants that no test kills, and what sign-off's own notes say it left out
@@ -170,7 +171,11 @@ bars at 1e7131c, which commits S12's record. B5 lays the same RTL out
 again from synthesis in an empty build folder, with a diode beside each
 SRAM pin and each gate that an SRAM output drives (run record R17): its
 detailed route at 2015872 and ECO round 1 at ddaa16b (runs.csv rows b5p
-to b5e1); rounds 2 to 11, fill and sign-off are still to run.
+to b5e1). B6 is B5 made again at 8150919 in an empty build folder on a
+new machine, since B5's databases were gone: each stage through ECO round 1
+equals B5's in every figure, and rounds 2 and 3 ended at slow setup
+-0.099 and -0.077 ns with 6 and then no antenna nets (runs.csv rows b6p to
+b6e3, run record R17); rounds 4 to 11, fill and sign-off are still to run.
 
 ## RTL freeze
 
@@ -233,7 +238,7 @@ when the content of their inputs changes.
 
 - The antenna rule at the SRAMs' pins: release 1.1's layout (B4) was
   signed off without a reading of the macros' own metal and gates, and
-  has not been read so here (section Status). B5, made with the diodes, is
+  has not been read so here (section Status). B6, made with the diodes, is
   not yet through its ECO, fill and sign-off (run record R17). On B5's
   detailed route database the strict check found no SRAM input and no
   gate inside an SRAM over the ratio; it failed on one gate at 371.8, on
@@ -242,11 +247,13 @@ when the content of their inputs changes.
   check lets a gate's cumulative metal ratio up to 220 stand against the
   kit's 200 and lists each such gate; it takes over half an hour on the
   whole GDS.
-- B5's ECO rounds run the scripts of B4's eleven rounds, with the diode
+- B6's ECO rounds run the scripts of B4's eleven rounds, with the diode
   update added to their edits; rounds whose causes B4 showed (rounds 9 to
-  11) may have nothing to do on B5, and a diode round with none to place
+  11) may have nothing to do on B6, and a diode round with none to place
   copies the round before.
-- A build takes about ten hours from synthesis to the end of sign-off,
+- A build takes about ten hours from synthesis to the end of sign-off
+  (B5's machine; on B6's, detailed routing and ECO round 1 took 2 hours
+  2 minutes and 82 minutes, against 1 hour 35 minutes and 64 minutes),
   so builds are run in parts, `make` taking up each stage where the last
   part ended by the content stamps of its inputs (run records R12, R13 and
   R16). In release 1.0's clean-checkout build one part, round 1's third
